@@ -93,7 +93,7 @@ module grf_wb_buffer (
     wire [63:0]   entry_warp;
     wire [63:0]   entry_mask;
     wire [2047:0] entry_data;
-    wire [15:0]   entry_aged;
+    wire [15:0]   entry_started;
     wire [63:0]   entry_next;
     wire [15:0]   link_slot;
 
@@ -143,7 +143,7 @@ module grf_wb_buffer (
             assign entry_warp[4*e +: 4] = warp;
             assign entry_mask[4*e +: 4] = mask;
             assign entry_data[128*e +: 128] = data;
-            assign entry_aged[e] = waited[1];
+            assign entry_started[e] = waited != 2'd0;
             assign entry_next[4*e +: 4] = next;
         end
     endgenerate
@@ -179,25 +179,19 @@ module grf_wb_buffer (
             // sixteen-way selects as one AND-OR level
             reg  [3:0]   successor;
             reg  [7:0]   successor_row;
-            reg          aged;
-            reg  [3:0]   mask;
+            reg          successor_started;
+            reg  [3:0]   successor_mask;
+            reg  [127:0] successor_data;
             reg  [3:0]   warp;
-            reg  [127:0] data;
             integer      n;
             integer      m;
 
             always @* begin
                 successor = 4'd0;
-                aged = 1'b0;
-                mask = 4'd0;
                 warp = 4'd0;
-                data = 128'd0;
                 for (n = 0; n < 16; n = n + 1) begin
                     successor = successor | ({4{head_select[n]}} & entry_next[4*n +: 4]);
-                    aged = aged | (head_select[n] & entry_aged[n]);
-                    mask = mask | ({4{head_select[n]}} & entry_mask[4*n +: 4]);
                     warp = warp | ({4{head_select[n]}} & entry_warp[4*n +: 4]);
-                    data = data | ({128{head_select[n]}} & entry_data[128*n +: 128]);
                 end
             end
 
@@ -205,8 +199,14 @@ module grf_wb_buffer (
 
             always @* begin
                 successor_row = 8'd0;
+                successor_started = 1'b0;
+                successor_mask = 4'd0;
+                successor_data = 128'd0;
                 for (m = 0; m < 16; m = m + 1) begin
                     successor_row = successor_row | ({8{successor_select[m]}} & entry_row[8*m +: 8]);
+                    successor_started = successor_started | (successor_select[m] & entry_started[m]);
+                    successor_mask = successor_mask | ({4{successor_select[m]}} & entry_mask[4*m +: 4]);
+                    successor_data = successor_data | ({128{successor_select[m]}} & entry_data[128*m +: 128]);
                 end
             end
 
@@ -217,15 +217,45 @@ module grf_wb_buffer (
                     nonempty <= append | (nonempty & ~(pop & single));
             end
 
-            // The head row is kept in its own register to shorten the R4 compare.
+            // HEAD REGISTERS
+            // The head entry's row, age, mask and data are copied as the head moves, so
+            // that R4 and the SRAM write port start from flops. A valid entry is never
+            // written again, so the copies stay equal to it.
+            reg  [1:0]   first_waited;   // cycles in the buffer, held at 2
+            reg  [3:0]   first_mask;
+            reg  [127:0] first_data;
+            wire         first_clock;
+
             always @(posedge clk) begin
                 if (restart) begin
                     head <= insert_index;
                     first_row <= lookup_row;
+                    first_waited <= 2'd0;
+                    first_mask <= wb_mask;
                 end else if (pop) begin
                     head <= successor;
                     first_row <= successor_row;
+                    first_waited <= successor_started ? 2'd2 : 2'd1;
+                    first_mask <= successor_mask;
+                end else if (!first_waited[1]) begin
+                    first_waited <= first_waited + 2'd1;
                 end
+            end
+
+            // The head moves only on a writeback or while the bank has buffered writes,
+            // so the gate opens on those two flops and not on the late lookup or grant.
+            grf_clock_gate u_first_gate (
+                .clk         (clk),
+                .enable      (wb_valid | nonempty),
+                .test_enable (scan_en),
+                .clk_gated   (first_clock)
+            );
+
+            always @(posedge first_clock) begin
+                if (restart)
+                    first_data <= wb_data;
+                else if (pop)
+                    first_data <= successor_data;
             end
 
             always @(posedge clk) begin
@@ -237,12 +267,12 @@ module grf_wb_buffer (
             assign written_by_bank[16*b +: 16] = {16{pop}} & head_select;
 
             assign head_valid[b] = nonempty;
-            assign head_aged[b] = aged;
+            assign head_aged[b] = first_waited[1];
             assign head_row[8*b +: 8] = first_row;
             assign head_load[b] = restart | pop;
             assign head_next_row[8*b +: 8] = (append & (~nonempty | single)) ? lookup_row : successor_row;
-            assign head_mask[4*b +: 4] = mask;
-            assign head_data[128*b +: 128] = data;
+            assign head_mask[4*b +: 4] = first_mask;
+            assign head_data[128*b +: 128] = first_data;
             assign head_warp[4*b +: 4] = warp;
         end
     endgenerate
