@@ -34,9 +34,9 @@ module grf_collector (
 
     // DISPATCH
     input              dispatch,
-    output             complete,
-    output             on_time,
-    output             late,
+    output reg         complete,
+    output reg         on_time,
+    output reg         late,
     output reg [3:0]   warp,
     output reg [4:0]   tag,
     output reg [2:0]   src_valid,
@@ -73,11 +73,10 @@ module grf_collector (
             busy <= 1'b0;
     end
 
+    wire [3:0] age_next = allocate ? alloc_age : ((age != 4'd9) ? age + 4'd1 : age);
+
     always @(posedge clk) begin
-        if (allocate)
-            age <= alloc_age;
-        else if (age != 4'd9)
-            age <= age + 4'd1;
+        age <= age_next;
     end
 
     // SOURCE STATE
@@ -178,8 +177,15 @@ module grf_collector (
     endgenerate
 
     // DISPATCH STATE
-    assign complete = busy & ~(|pending) & ~(|load_select);
-    assign on_time = complete & (age == 4'd5);
-    assign late = complete & (age == 4'd9);
+    // The flags are registered one cycle ahead, so that dispatch starts from flops.
+    // A busy collector is granted only pending sources and is never allocated, so a
+    // collector with nothing pending is complete in the next cycle unless it leaves.
+    wire complete_next = rst_n & busy & ~dispatch & ~(|pending);
+
+    always @(posedge clk) begin
+        complete <= complete_next;
+        on_time <= complete_next & (age_next == 4'd5);
+        late <= complete_next & (age_next == 4'd9);
+    end
 
 endmodule
