@@ -113,7 +113,43 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
+proc slice_iterm {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $::slice_master]} { return $iterm }
+    }
+    return ""
+}
+
+# A lane or scan pin of a slice leaves the slice on its own M5 track, straight
+# to the die edge. Where the top's strap pattern, which runs on past the east
+# end of the slice's own straps, lies on such a track, that strap stays out of
+# the strip between the slice and the edge: the grid avoids a routing
+# obstruction over the track, which is taken away once the grid is built.
+set track_guards {}
+set m5_layer [[ord::get_db_tech] findLayer $lane_pin_layer]
+set guard [expr {[$m5_layer getSpacing] + [$m5_layer getWidth] / 2}]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^(lane_|scan_(in|out)\[)} $name]} continue
+    set iterm [slice_iterm $bterm]
+    if {$iterm eq ""} continue
+    set box [$iterm getBBox]
+    set x [$box xCenter]
+    if {[string match lane_* $name]} {
+        set y0 0
+        set y1 [$box yMin]
+    } else {
+        set y0 [$box yMax]
+        set y1 [[$block getDieArea] yMax]
+    }
+    lappend track_guards [odb::dbObstruction_create $block $m5_layer [expr {$x - $guard}] $y0 [expr {$x + $guard}] $y1]
+}
+
 pdngen
+foreach obstruction $track_guards { odb::dbObstruction_destroy $obstruction }
+puts "floorplan: [llength $track_guards] pin tracks kept free of M5 straps"
 
 # Supply wires of one layer, as x or y spans in dbu
 proc supply_spans {layer_name axis} {
@@ -150,14 +186,6 @@ proc covered {position spans reach} {
 # same edge side. The rest are spread over free tracks: scheduler, clock,
 # reset and test pins in the middle of the north edge, the L1 port along the
 # east edge from its north end.
-proc slice_iterm {bterm} {
-    set net [$bterm getNet]
-    if {$net eq "NULL"} { return "" }
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $::slice_master]} { return $iterm }
-    }
-    return ""
-}
 
 set die [$block getDieArea]
 set north {}
