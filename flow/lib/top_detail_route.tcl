@@ -18,9 +18,12 @@ check_placement -verbose
 
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set iterations $route_iterations
+if {[info exists ::env(ROUTE_ITERATIONS)]} { set iterations $::env(ROUTE_ITERATIONS) }
 detailed_route \
     -output_drc [file join $reports 6_route_drc.rpt] \
-    -droute_end_iter $route_iterations \
+    -drc_report_iter_step 1 \
+    -droute_end_iter $iterations \
     -verbose 1
 set violations [detailed_route_num_drvs]
 

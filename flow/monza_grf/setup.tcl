@@ -40,7 +40,7 @@ set row_height 0.27
 set core_margin 0.54
 set slices 8
 set south_rows 20                      ;# lane port buffers under the slices
-set north_rows 130                     ;# R1, R2, residency table, buses, engine
+set north_rows 160                     ;# R1, R2, residency table, buses, engine
 set east_column 35.1                   ;# L1 port and the engine's east end
 set channel_nominal 10.8
 set channel_limit 12.0
@@ -173,7 +173,10 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
-set layer_adjustments {}
+# With no adjustment the global route filled the middle of the north strip
+# to its last track, and the detailed route then left 64,100 violations after
+# its first pass (run top-r0). The slice's 0.25 leaves room for pin access.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_iterations 64
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R}
 set hold_margin 10
