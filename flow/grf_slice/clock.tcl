@@ -64,10 +64,15 @@ dict for {key pins} $groups {
 global_connect
 
 # TREE
+# The flops behind one write-buffer or spill-FIFO gate spread over the whole
+# slice, and the builder's default clusters gave leaves 40 um across whose
+# routed wires reached 220 ps of slew at TT (run slice-r1). Smaller clusters
+# keep every leaf short.
 clock_tree_synthesis \
     -root_buf $cts_root_buffer \
     -buf_list $cts_buffers \
     -sink_clustering_enable \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

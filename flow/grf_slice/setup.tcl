@@ -81,6 +81,7 @@ set place_density_margin 0.10            ;# over the cells' share of the rows
 set clock_wire_layer M5
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_diameter 20            ;# um, largest leaf
 set sram_clock_advance 60              ;# ps at SS, ahead of the register tree's mean
 set sram_gate_cell ICGx4_ASAP7_75t_L   ;# drives one buffer in each channel
 set sram_clock_buffer BUFx12_ASAP7_75t_L

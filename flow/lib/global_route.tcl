@@ -26,7 +26,13 @@ global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 
 repair_setup
-repair_hold
+
+# Hold is repaired even where setup then fails, as in the ECO round. Without
+# it the routed slice kept 185 endpoints at up to -52 ps (lane writeback
+# inputs and shift paths), which only a full re-route could then mend.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+set_dont_use $hold_cells
 global_connect
 global_route -start_incremental
 detailed_placement
