@@ -1017,8 +1017,9 @@ package grf_bench_pkg;
     // read that is last in the request queue. The reads ahead of it are slowed in bank 1 by
     // `slow` older writes that win the bank once aged, so the pile reaches the buffer's depth.
     // One write of the pile (number `odd`, if any) goes to bank 3, which the blocking read
-    // then also reads.
-    task case_buffer_depth(int base, int slow, int lead, int odd);
+    // then also reads. A read of the register of pile write `reread`, if any, follows that
+    // write while it is still buffered.
+    task case_buffer_depth(int base, int slow, int lead, int odd, int reread = -1);
       int regs [$];
       int warps [$];
       int slow_tag [$];
@@ -1026,6 +1027,8 @@ package grf_bench_pkg;
       int t;
       int last;
       int at;
+      int tr;
+      logic [1023:0] pile_data [$];
       for (int r = 0; r < 32; r++)
         for (int w = 1; w < 4; w++)
           if (((r + w) & 3) == 0 && regs.size() < 16) begin
@@ -1065,11 +1068,23 @@ package grf_bench_pkg;
 
       // the pile, one writeback a cycle
       if (at < m.cycle + 2) at = m.cycle + 2;
-      foreach (wtag[i])
-        wb_plan.push_back('{at: at + i, valid: 8'hff, tag: {8{5'(wtag[i])}}, mask: '1, data: rnd_row()});
+      foreach (wtag[i]) begin
+        pile_data.push_back(rnd_row());
+        wb_plan.push_back('{at: at + i, valid: 8'hff, tag: {8{5'(wtag[i])}}, mask: '1, data: pile_data[i]});
+      end
+      if (reread >= 0) begin
+        bit buffered;
+        while (m.cycle < at + reread) @(negedge vif.clk);
+        read_regs(warps[reread], regs[reread], -1, -1, tr);
+        while (tag_reserved[tr]) @(negedge vif.clk);
+        buffered = 0;
+        foreach (m.wbuf[i]) if (m.wbuf[i].warp == warps[reread] && m.wbuf[i].reg_num == regs[reread]) buffered = 1;
+        check(buffered, "the write left the buffer before the read was accepted");
+      end
       cycles(wtag.size() + 4);
       foreach (wb_manual[i]) wb_manual[i] = 0;
       wait_quiet();
+      if (reread >= 0) expect_operand(tr, 0, pile_data[reread], '1, "read of a buffered write");
       for (int w = 1; w < 4; w++) read_back(base + w, 32);
       wait_quiet();
     endtask
@@ -1089,6 +1104,8 @@ package grf_bench_pkg;
     task case_full_buffer();
       test_name = "write buffer filled to its depth";
       buffer_sweep(0);
+      test_name = "read of a write at the back of the buffer";
+      for (int lead = 0; lead <= 2; lead++) case_buffer_depth(0, 10, lead, -1, 14);
       start_clean(6, 16);
       for (int w = 8; w < 13; w++) send(pkt_alloc(w, 4));
       wait_sent(600);
