@@ -1098,6 +1098,81 @@ package grf_bench_pkg;
           for (int slow = 6; slow <= 10; slow += 2) case_buffer_depth(base, slow, lead, odd);
     endtask
 
+    // Entry `slot` of the write buffer takes a write to bank 1 in the cycle before the write
+    // ahead of it in that bank leaves, so the new head has waited one cycle and a read gets
+    // bank 1 in the next. The last read holds the first bank-1 write and the bank-0 writes
+    // that fill the lower entries until it gets a collector. The reads ahead of it are slowed
+    // in bank 1 by `slow` older writes. `lag` moves the second bank-1 write by a cycle either
+    // way.
+    task case_fresh_successor(int slot, int slow, int lag);
+      int regs [$];
+      int warps [$];
+      int slow_tag [$];
+      int pile_tag [$];
+      int first;
+      int second;
+      int last;
+      int t;
+      int at;
+      m.max_buffered = 0;
+      for (int r = 0; r < 32; r++)
+        for (int w = 1; w < 4; w++)
+          if (((r + w) & 3) == 0 && regs.size() < slot - 1) begin
+            warps.push_back(w);
+            regs.push_back(r);
+          end
+      foreach (regs[i]) begin
+        get_tag(1, t);
+        wb_manual[t] = 1;
+        pile_tag.push_back(t);
+        send(pkt_issue(warps[i], t, 0, 3'b000, 0, 0, 0, 1, regs[i]));
+      end
+
+      // warp 3 r2 and warp 1 r0 are in bank 1, and so are the slow writes to warp 2
+      get_tag(1, first);
+      wb_manual[first] = 1;
+      send(pkt_issue(warps[0], first, 0, 3'b000, 0, 0, 0, 1, 2));
+      get_tag(1, second);
+      wb_manual[second] = 1;
+      send(pkt_issue(1, second, 0, 3'b000, 0, 0, 0, 1, 0));
+      for (int i = 0; i < slow; i++) begin
+        get_tag(1, t);
+        wb_manual[t] = 1;
+        slow_tag.push_back(t);
+        send(pkt_issue(2, t, 0, 3'b000, 0, 0, 0, 1, 3 + 4 * (i % 8)));
+      end
+      wait_sent();
+      cycles(4);
+
+      // slow writes, reads of bank 1, then the last read
+      at = m.cycle + 2;
+      foreach (slow_tag[i])
+        wb_plan.push_back('{at: at + i, valid: 8'hff, tag: {8{5'(slow_tag[i])}}, mask: '1, data: rnd_row()});
+      at += slow_tag.size();
+      for (int i = 0; i < CREDITS - 1; i++) begin
+        get_tag(0, t);
+        send(pkt_issue(0, t, 0, 3'b111, 1 + 4 * ((3 * i) % 8), 1 + 4 * ((3 * i + 1) % 8), 1 + 4 * ((3 * i + 2) % 8), 0, 0));
+      end
+      get_tag(0, last);
+      send(pkt_issue(warps[0], last, 0, 3'b011, regs[0], 2, 0, 0, 0));
+      while (tag_reserved[last]) @(negedge vif.clk);
+
+      // the first bank-1 write and the pile, one a cycle, then the second bank-1 write in the
+      // cycle before the last read is allocated
+      if (at < m.cycle + 2) at = m.cycle + 2;
+      wb_plan.push_back('{at: at, valid: 8'hff, tag: {8{5'(first)}}, mask: '1, data: rnd_row()});
+      foreach (pile_tag[i])
+        wb_plan.push_back('{at: at + 1 + i, valid: 8'hff, tag: {8{5'(pile_tag[i])}}, mask: '1, data: rnd_row()});
+      at += WBUF_DEPTH - 1 + lag;
+      wb_plan.push_back('{at: at, valid: 8'hff, tag: {8{5'(second)}}, mask: '1, data: rnd_row()});
+      cycles(at - m.cycle + 4);
+      foreach (wb_manual[i]) wb_manual[i] = 0;
+      wait_quiet();
+      check(m.max_buffered >= slot, $sformatf("only %0d writes buffered ahead of entry %0d", m.max_buffered, slot));
+      for (int w = 1; w < 4; w++) read_back(w, 32);
+      wait_quiet();
+    endtask
+
     // Warps 0 to 3 hold physical blocks 0 to 15, and warps 8 to 12 blocks 96 to 115, so that
     // the buffered rows have every bit both clear and set. Warps 9 to 12 move every access
     // one bank up.
@@ -1106,6 +1181,9 @@ package grf_bench_pkg;
       buffer_sweep(0);
       test_name = "read of a write at the back of the buffer";
       for (int lead = 0; lead <= 2; lead++) case_buffer_depth(0, 10, lead, -1, 14);
+      test_name = "write buffer head moved to an entry written one cycle before";
+      for (int slot = 5; slot <= 15; slot += 5)
+        for (int lag = -1; lag <= 1; lag++) case_fresh_successor(slot, 10, lag);
       start_clean(6, 16);
       for (int w = 8; w < 13; w++) send(pkt_alloc(w, 4));
       wait_sent(600);
