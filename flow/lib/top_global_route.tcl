@@ -25,6 +25,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 
+# The repair is bounded as on the slice. Unbounded, its first pass over
+# 3,162 failing endpoints had not finished after ten minutes (run top-r2).
+set ::repair_iterations 60
 repair_setup
 repair_hold
 global_connect
