@@ -83,35 +83,43 @@ tapcell \
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
 
-# The M5 straps repeat the slices' own, so they never cover a track that
-# carries a slice pin.
-lassign $slice_strap_first first_net first_x
-set m5_offset [expr {fmod($slice_x0 + $first_x - $core_margin, $m5_pitch)}]
-set m5_first [expr {$first_net eq "VDD" ? "POWER" : "GROUND"}]
+# The grid is defined in a procedure, because it is built a second time when
+# a strap lies on a slice pin's track.
+proc define_grid {} {
+    uplevel #0 {
+        set_voltage_domain -name CORE -power VDD -ground VSS
 
-define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
-    -offset $m5_offset -starts_with $m5_first
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset [expr {$m6_pitch / 2}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch \
-    -offset [expr {$m8_pitch / 4}]
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] -pitch $bump_pitch \
-    -offset [expr {$bump_x0 - $core_margin}] -starts_with POWER
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+        # The M5 straps repeat the slices' own, so they never cover a track that
+        # carries a slice pin.
+        lassign $slice_strap_first first_net first_x
+        set m5_offset [expr {fmod($slice_x0 + $first_x - $core_margin, $m5_pitch)}]
+        set m5_first [expr {$first_net eq "VDD" ? "POWER" : "GROUND"}]
 
-# The slices' M6 supply pins meet the core grid's M7 straps.
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+        define_pdn_grid -name core -voltage_domains CORE -pins M9
+        add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+        add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+        add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+            -offset $m5_offset -starts_with $m5_first
+        add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset [expr {$m6_pitch / 2}]
+        add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
+        add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch \
+            -offset [expr {$m8_pitch / 4}]
+        add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] -pitch $bump_pitch \
+            -offset [expr {$bump_x0 - $core_margin}] -starts_with POWER
+        add_pdn_connect -grid core -layers {M1 M2}
+        add_pdn_connect -grid core -layers {M2 M5}
+        add_pdn_connect -grid core -layers {M5 M6}
+        add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+        add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
+        add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+        # The slices' M6 supply pins meet the core grid's M7 straps.
+        define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master
+        add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+    }
+}
+define_grid
 
 proc slice_iterm {bterm} {
     set net [$bterm getNet]
@@ -121,35 +129,6 @@ proc slice_iterm {bterm} {
     }
     return ""
 }
-
-# A lane or scan pin of a slice leaves the slice on its own M5 track, straight
-# to the die edge. Where the top's strap pattern, which runs on past the east
-# end of the slice's own straps, lies on such a track, that strap stays out of
-# the strip between the slice and the edge: the grid avoids a routing
-# obstruction over the track, which is taken away once the grid is built.
-set track_guards {}
-set m5_layer [[ord::get_db_tech] findLayer $lane_pin_layer]
-set guard [expr {[$m5_layer getSpacing] + [$m5_layer getWidth] / 2}]
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {![regexp {^(lane_|scan_(in|out)\[)} $name]} continue
-    set iterm [slice_iterm $bterm]
-    if {$iterm eq ""} continue
-    set box [$iterm getBBox]
-    set x [$box xCenter]
-    if {[string match lane_* $name]} {
-        set y0 0
-        set y1 [$box yMin]
-    } else {
-        set y0 [$box yMax]
-        set y1 [[$block getDieArea] yMax]
-    }
-    lappend track_guards [odb::dbObstruction_create $block $m5_layer [expr {$x - $guard}] $y0 [expr {$x + $guard}] $y1]
-}
-
-pdngen
-foreach obstruction $track_guards { odb::dbObstruction_destroy $obstruction }
-puts "floorplan: [llength $track_guards] pin tracks kept free of M5 straps"
 
 # Supply wires of one layer, as x or y spans in dbu
 proc supply_spans {layer_name axis} {
@@ -180,6 +159,47 @@ proc covered {position spans reach} {
     }
     return 0
 }
+
+# A lane or scan pin of a slice leaves the slice on its own M5 track, straight
+# to the die edge. The top's strap pattern runs on past the east end of the
+# slice's own straps and can lie on such a track. The grid is then built
+# again around a routing obstruction over each such track, between the slice
+# and the edge, and the obstructions are taken away. Guarding every pin's
+# track instead took most of the south strip's straps away with them, because
+# the grid keeps its straps well clear of an obstruction (run top-r2).
+proc pin_reach {bterm iterm} {
+    set box [$iterm getBBox]
+    if {[string match lane_* [$bterm getName]]} { return [list 0 [$box yMin]] }
+    return [list [$box yMax] [[[ord::get_db_block] getDieArea] yMax]]
+}
+
+pdngen
+set spans [supply_spans $lane_pin_layer x]
+set blocked {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(lane_|scan_(in|out)\[)} [$bterm getName]]} continue
+    set iterm [slice_iterm $bterm]
+    if {$iterm eq ""} continue
+    if {[covered [[$iterm getBBox] xCenter] $spans [pin_reach $bterm $iterm]]} { lappend blocked [list $bterm $iterm] }
+}
+if {[llength $blocked]} {
+    pdngen -ripup
+    pdngen -reset
+    set m5_layer [[ord::get_db_tech] findLayer $lane_pin_layer]
+    set guard [expr {[$m5_layer getSpacing] + [$m5_layer getWidth] / 2}]
+    set track_guards {}
+    foreach item $blocked {
+        lassign $item bterm iterm
+        set x [[$iterm getBBox] xCenter]
+        lassign [pin_reach $bterm $iterm] y0 y1
+        lappend track_guards [odb::dbObstruction_create $block $m5_layer [expr {$x - $guard}] $y0 [expr {$x + $guard}] $y1]
+    }
+    define_grid
+    pdngen
+    foreach obstruction $track_guards { odb::dbObstruction_destroy $obstruction }
+}
+puts "floorplan: [llength $blocked] pin tracks kept free of M5 straps"
+
 
 # PINS
 # A port wired straight to a slice pin gets a pin at that pin's x on the
