@@ -60,6 +60,7 @@ module grf_engine (
     input              advance_stalled,
     input              request_ready,
     output reg         spill_pop,
+    output             spill_pop_drained,   // next cycle's pop if l1_req_ready is high
     input              beat_arrive,
     output     [34:0]  spill_addr,
     input              spill_write_offered,
@@ -268,6 +269,7 @@ module grf_engine (
         end
     end
 
+    assign spill_pop_drained = pop_ready;
     assign spill_addr = {base, engine_warp, engine_block, arrive_index[4:2], ~arrive_index[1:0]};
 
     // FILL READS AND WRITES

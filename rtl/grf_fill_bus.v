@@ -3,6 +3,7 @@ module grf_fill_bus (
     input               clk,
     input               rst_n,
     input               scan_en,
+    input               response_ready,  // l1_rsp_ready
     input               response_take,
     input      [1:0]    response_pair,
     input      [255:0]  l1_rsp_data,
@@ -42,21 +43,24 @@ module grf_fill_bus (
     generate
         for (j = 0; j < 4; j = j + 1) begin : g_stage
             wire         stage_clock;
-            wire         load;
+            wire         open;
             wire [255:0] d;
             reg  [255:0] data;
 
+            // The east stage takes l1_rsp_data in every cycle of l1_rsp_ready, because
+            // l1_rsp_valid arrives late. Its data are used only in the cycle after a
+            // response, so the extra loads are never seen.
             if (j == 3) begin : g_east
-                assign load = response_take;
+                assign open = response_ready;
                 assign d = l1_rsp_data;
             end else begin : g_next
-                assign load = valid[j+1];
+                assign open = valid[j+1];
                 assign d = fill_data[256*(j+1) +: 256];
             end
 
             grf_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (load),
+                .enable      (open),
                 .test_enable (scan_en),
                 .clk_gated   (stage_clock)
             );

@@ -69,14 +69,12 @@ module grf_l1_port (
         if (!rst_n) begin
             l1_req_valid <= 1'b0;
             l1_req_write <= 1'b0;
-            skid_valid <= 1'b0;
             advance <= 1'b1;
             l1_rsp_ready <= 1'b0;
         end else begin
             l1_req_valid <= load | (l1_req_valid & ~drain);
             if (load)
                 l1_req_write <= spill_offered;
-            skid_valid <= skid_valid_next;
             advance <= ~skid_valid_next;
             l1_rsp_ready <= response_ready_next;
         end
@@ -91,25 +89,47 @@ module grf_l1_port (
     end
 
     // DATA
+    // The gates open on bus_valid and a copy of skid_valid that drives nothing else.
+    // keep on both flops stops synthesis from merging them. advance is always the
+    // inverse of skid_valid, so the skid gate is exact. l1_req_ready arrives late
+    // and only enables the request data behind its open gate.
+    reg  skid_held;
     wire request_clock;
     wire skid_clock;
 
+    (* keep *)
+    always @(posedge clk) begin
+        if (!rst_n)
+            skid_valid <= 1'b0;
+        else
+            skid_valid <= skid_valid_next;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        if (!rst_n)
+            skid_held <= 1'b0;
+        else
+            skid_held <= skid_valid_next;
+    end
+
     grf_clock_gate u_request_gate (
         .clk         (clk),
-        .enable      (room & spill_offered),
+        .enable      (skid_held | bus_valid),
         .test_enable (scan_en),
         .clk_gated   (request_clock)
     );
 
     grf_clock_gate u_skid_gate (
         .clk         (clk),
-        .enable      (skid_load),
+        .enable      (~skid_held & bus_valid),
         .test_enable (scan_en),
         .clk_gated   (skid_clock)
     );
 
     always @(posedge request_clock) begin
-        l1_req_data <= skid_valid ? skid_data : bus_data;
+        if (room & spill_offered)
+            l1_req_data <= skid_valid ? skid_data : bus_data;
     end
 
     always @(posedge skid_clock) begin

@@ -5,6 +5,7 @@ module grf_spill_bus (
     input              scan_en,
     input              advance,
     input              pop,
+    input              pop_drained,   // next cycle's pop if the L1 request drains
     input      [1023:0] spill_data,    // FIFO heads, slice s at 128s
     output             bus_valid,
     output     [255:0] bus_data
@@ -13,6 +14,7 @@ module grf_spill_bus (
     genvar j;
 
     reg  [3:0]    valid;
+    reg           pop_possible;
     wire [1023:0] stage;
 
     // A pop loads every stage with its own pair's rows, and otherwise each stage
@@ -24,29 +26,43 @@ module grf_spill_bus (
             valid <= {valid[2:0], 1'b0} | {4{pop}};
     end
 
+    // A stage's gate opens on flops that cover every load, and the load itself
+    // enables the data, because advance and pop both wait on l1_req_ready.
+    always @(posedge clk) begin
+        if (!rst_n)
+            pop_possible <= 1'b0;
+        else
+            pop_possible <= pop_drained;
+    end
+
     generate
         for (j = 0; j < 4; j = j + 1) begin : g_stage
             wire       stage_clock;
+            wire       open;
             wire       load;
             reg  [255:0] data;
 
             if (j == 0) begin : g_west
+                assign open = pop_possible;
                 assign load = advance & pop;
 
                 always @(posedge stage_clock) begin
-                    data <= spill_data[255:0];
+                    if (load)
+                        data <= spill_data[255:0];
                 end
             end else begin : g_next
+                assign open = pop_possible | valid[j-1];
                 assign load = advance & (pop | valid[j-1]);
 
                 always @(posedge stage_clock) begin
-                    data <= pop ? spill_data[256*j +: 256] : stage[256*(j-1) +: 256];
+                    if (load)
+                        data <= pop ? spill_data[256*j +: 256] : stage[256*(j-1) +: 256];
                 end
             end
 
             grf_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (load),
+                .enable      (open),
                 .test_enable (scan_en),
                 .clk_gated   (stage_clock)
             );

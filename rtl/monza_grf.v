@@ -328,6 +328,7 @@ module monza_grf (
     wire         advance_stalled;
     wire         request_ready;
     wire         spill_pop;
+    wire         spill_pop_drained;
     wire         beat_arrive;
     wire [34:0]  spill_addr;
     wire         spill_write_offered;
@@ -389,6 +390,7 @@ module monza_grf (
         .advance_stalled     (advance_stalled),
         .request_ready       (request_ready),
         .spill_pop           (spill_pop),
+        .spill_pop_drained   (spill_pop_drained),
         .beat_arrive         (beat_arrive),
         .spill_addr          (spill_addr),
         .spill_write_offered (spill_write_offered),
@@ -436,25 +438,27 @@ module monza_grf (
     );
 
     grf_spill_bus u_spill_bus (
-        .clk        (clk),
-        .rst_n      (rst_n_core),
-        .scan_en    (scan_en),
-        .advance    (advance),
-        .pop        (spill_pop),
-        .spill_data (spill_data_slice),
-        .bus_valid  (bus_valid),
-        .bus_data   (bus_data)
+        .clk         (clk),
+        .rst_n       (rst_n_core),
+        .scan_en     (scan_en),
+        .advance     (advance),
+        .pop         (spill_pop),
+        .pop_drained (spill_pop_drained),
+        .spill_data  (spill_data_slice),
+        .bus_valid   (bus_valid),
+        .bus_data    (bus_data)
     );
 
     grf_fill_bus u_fill_bus (
-        .clk           (clk),
-        .rst_n         (rst_n_core),
-        .scan_en       (scan_en),
-        .response_take (response_take),
-        .response_pair (response_pair),
-        .l1_rsp_data   (l1_rsp_data),
-        .fill_valid    (fill_valid_pair),
-        .fill_data     (fill_data_pair)
+        .clk            (clk),
+        .rst_n          (rst_n_core),
+        .scan_en        (scan_en),
+        .response_ready (l1_rsp_ready),
+        .response_take  (response_take),
+        .response_pair  (response_pair),
+        .l1_rsp_data    (l1_rsp_data),
+        .fill_valid     (fill_valid_pair),
+        .fill_data      (fill_data_pair)
     );
 
     // EVENTS
