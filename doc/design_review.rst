@@ -96,24 +96,28 @@ Findings on the plan
      - The top had no rows for the 4,224 lane port buffers.
      - A 5.4 um south strip under the slices.
      - top placement, run top-c3: 4,224 port buffers in the south strip,
-       each within 1 um of its pin in x
-     - placed; sign-off not run
+       each within 1 um of its pin in x; routed top, run top-r2 (31 router
+       markers left in the south strip)
+     - routed; the top's sign-off fails elsewhere (run top-r2)
    * - DR-10
      - serious
      - Lane budgets left the top 30 ps, less than its port buffer and OCV.
      - Slice lane budgets 700 ps outside and 182 inside; the top's tree
        reaches each slice early by its insertion delay.
-     - top sign-off port items and the flat-timing script; the top's trunk
-       (run top-r0) put each slice pin within 9 ps of the top's register
-       mean before routing and within -26 to +12 ps on global-route wires
-     - open: no routed top, so neither was run
+     - top sign-off port items and ``make flat-timing`` on the routed top
+       (run top-r2)
+     - fail: slices 4 to 7 are clocked 42 to 74 ps after the top's
+       registers (limit 30 ps), slices 0 to 3 within 6 ps; lane output
+       setup -26 ps at SS on 171 ports
    * - DR-11
      - serious
      - 128 SRAMs give about 0.6 W, near 4 W/mm2, about 3% drop at the top.
      - Bank clocks gated by access, 0.5% slice and 1.5% top, bumps about
        33.5 um apart per rail (plan, Budgets).
      - slice and top sign-off ir with bumps as sources
-     - slice pass, 0.22% against 0.5% (run slice-r1); top not run
+     - slice pass, 0.22% against 0.5% (run slice-r1); top fail, 3.4% (VDD)
+       and 6.7% (VSS) in the south strip, whose M5 straps the floorplan of
+       run top-r2 had mostly removed (fixed in the floorplan, not rerun)
    * - DR-12
      - minor
      - The north band could not hold the spill FIFO, fill buffer, request
@@ -130,8 +134,10 @@ Findings on the plan
        side by side after every stage. The source compare against the write
        buffer and the head-row match moved ahead of R4 (RTL freeze).
      - slice timing, run slice-r1: SRAMs 56 ps ahead of the registers at SS;
-       R4 -402 ps and R5 -123 ps extracted
-     - open: R4 fails on the write buffer's head-data select (run slice-r1)
+       R4 -402 ps and R5 -123 ps extracted. Head data held in registers per
+       bank (commit de99a02), run slice-r2
+     - open: R4 fails on the write buffer's head-data select (run slice-r1);
+       run slice-r2 with the head registers stopped at global routing
    * - DR-14
      - minor
      - The kit's SRAM model ORs writes, so a register written twice reads
@@ -191,9 +197,10 @@ block.
      - The top's IR run had no current for the slices.
      - None in the limits: the sign-off counts a hardened block at its own
        run's power by default. To be confirmed at the first top IR run.
-     - top sign-off ir
-     - not run yet: no routed top; the slice's own run gives 90.0 mW
-       (run slice-r1)
+     - top sign-off power and ir
+     - pass for the case: the top's power check counts each slice at the
+       90.01 mW of its own run (run top-r2); the top's ir fails for another
+       cause (DR-11)
    * - SR-6
      - A late collector waited forever behind a stream of conflict-free
        reads.

@@ -172,12 +172,18 @@ engine's east end and the L1 registers. The channels hold no rows, because
 the placer otherwise spread the top's logic 130 um down between the slices,
 except two groups of four short rows in the middle channel for the clock
 repeaters of the trunk's south branch. With the 53% slice (90.72 um wide)
-the slice pitch becomes 101.52 um and the block 837.6 x 281.9 um, and the
-slice's easternmost lane pins then fall under a top M5 strap (run top-r1),
-so the pin tracks of one of the two levels must move.
+the slice pitch becomes 101.52 um and the block 837.6 x 290.0 um (2.89:1,
+242,900 um2). The top's M5 strap pattern runs on past the east end of the
+slice's own straps and covered the slice's easternmost lane pins (run
+top-r1), so the floorplan now keeps the straps off every lane and scan pin
+track between a slice and the die edge.
 Vertically there are a south strip of 5.4 um (20 rows) under the slices for the
-top's 4,224 lane port buffers, the slices (218.7 um) and a north strip of about
-35 um. The top cannot place cells over a slice, and every port needs a buffer,
+top's 4,224 lane port buffers, the slices (240.3 um) and a north strip of
+43.2 um (160 rows). The strip was first 35.1 um (130 rows), where the global
+route with no layer adjustment filled its middle to the last track and the
+detailed route did not converge (run top-r0). With the slice's layer
+adjustments of 0.25 it got 30 more rows for the capacity that they take away
+(run top-r2). The top cannot place cells over a slice, and every port needs a buffer,
 so the south strip exists only for the lane ports. ``sched_*``, ``clk`` and
 ``rst_n`` are at the middle of the north edge, ``l1_*`` along the east edge,
 and each slice's ``lane_*`` pins on the south edge directly below the slice's

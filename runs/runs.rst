@@ -111,6 +111,26 @@ core. The records below the table give the causes and fixes.
      - not run
      - not run
      - not run
+   * - `top-r2`_
+     - monza_grf
+     - routed (2 router passes), GDS, views
+     - -548.0
+     - -102,910
+     - -59.6
+     - 0
+     - 8,357 router markers
+     - 6,166 cells + 8 slices, 74.7%
+     - 41,094
+   * - `slice-r2`_
+     - grf_slice
+     - global route; repair stopped
+     - -111.7 (tree)
+     - -16,328 (tree)
+     - -50.0 (tree)
+     - 0 after 39 extra iterations
+     - not run
+     - 6,854 cells + 5,618 SRAM, 58.2% (tree)
+     - 43,675
 
 Synthesis counts (``make synth-grf_slice`` and ``make synth-monza_grf``, SS,
 LVT, RVT and SLVT):
@@ -567,3 +587,173 @@ for the SRAMs' early clock; the write-buffer row comparison into each
 collector's wait mask (16 to 17 levels, -84 ps); and the lane port registers,
 whose valid flop has a second load. Routing, GDS and hand-off views were never
 reached.
+
+
+top-r2
+------
+
+The top to GDS on the views of the routed slice of run slice-r1, with the RTL
+of the freeze for the top (its synthesized netlist is unchanged by the later
+slice changes) and the flow of commit b959ac7: M5 straps kept off the slices'
+pin tracks (commit 077363d), a north strip of 160 rows, layer adjustments of
+0.25 on M2 to M7 in the global route and in the placer's routability mode
+(commit d8c16cd), and a bounded setup repair at global route. The detailed
+router was capped at two passes (``ROUTE_ITERATIONS=1``) so that the run
+reached GDS and sign-off within the session. Commands: ``make
+build/monza_grf/pnr/monza_grf.gds views-monza_grf
+SLICE_DATABASE=build/slice-r1/7_final.odb`` at 7 to 12 threads, the slice
+views taken from a copy of slice-r1's final database. Picture (routing
+congestion of the final database): ``runs/images/monza_grf_7_final.png``.
+
+.. image:: images/monza_grf_7_final.png
+   :width: 480
+
+=============== ======= ======= ======== ============ ==========
+stage           cells   util    WNS      TNS          hold
+=============== ======= ======= ======== ============ ==========
+floorplan       24,723  74.0%   +28.3    0            -10.1
+placed          32,627  74.3%   -9.8     -36          +2.1
+tree, repaired  40,474  74.7%   -265.0   -274,263     -75.8
+balanced        40,678  74.7%   -408.9   -301,099     -113.3
+global route    41,094  74.7%   -818.3   -90,807      -73.9
+final, extracted 41,094 74.7%   -548.0   -102,910     -59.6
+=============== ======= ======= ======== ============ ==========
+
+The floorplan check that stopped run top-r1 passes: 4,288 lane and scan pin
+tracks are kept free of M5 straps between each slice and the die edge, and
+every supply shape stays connected. The die is 837.6 x 290.0 um.
+
+The placer's routability mode did not help: with the slices blocking M1 to
+M6, 64% of its tiles read as overflowed, and it reverted to its first
+inflation (``GPL-0089 ... could not reach target``). Global routing needed
+extra iterations to remove overflow (13.5 minutes) and ended without
+overflow, but at 1,227,888 um of wire against 857,926 in run top-r0. The
+congestion map shows the middle of the north strip, above slices 3 to 5,
+saturated. The detours there are the cause of the worst paths, for example::
+
+    returns  -548.0  u_slice6/clk -> u_lockstep.return_wdone[0]   (7 levels)
+    worst    -303.8  u_issue.lost_write_warp[2] -> u_residency.g_outstanding[6].writes[5]
+    worst    -296.4  u_engine.spill_pop -> u_spill_bus.g_stage[0].u_gate.u_icg/ENA
+    requests -257.6  u_issue.req_eng_row[0] -> u_slice0/req_eng_row[0]
+    l1_in    -188.7  l1_rsp_valid -> u_fill_bus.g_stage[3].u_gate.u_icg/ENA
+
+The first is a 150 um net between two repair buffers whose global route is a
+staircase of short M2 and M3 segments, about 750 ps at SS. The clock tree
+was balanced to the slices' 380 ps insertion by padding the top's groups,
+which put the top's registers at a mean of 830 ps at SS before routing and
+834 ps (473 to 938 ps) on the extracted final database.
+
+The finish stage first wrote a netlist in which each of the top's clock
+buffers and its output net share a name (``clock_pad_1`` and 457 more),
+which Yosys cannot read: the sign-off's netlist checks stopped with ``Cannot
+add cell `\clock_pad_1' because a signal with the same name was already
+created``, and the flow's own extraction misread those clock nets (registers
+at 280 to 791 ps, WNS -621.6 ps, hold -200.8 ps). The finish stage now renames
+such nets, and the figures here are from that final database.
+
+The detailed router left 32,846 markers after its first pass and 8,357 after
+the second (``GRF-0602 8357 routing violations left``): 3,323 end-of-line
+keep-outs, 2,250 metal spacing, 1,114 shorts, 841 end-of-line spacing and 463
+cut spacing, nearly all on M2 to M4. 8,307 of the 8,357 markers lie in the
+north strip, 7,670 of them between x = 350 and 650 um; the south strip has
+31. Against run top-r0 (64,100 after the first pass) the
+adjustments halved the first pass. The route stage now hands on its database
+with its markers, as the slice's does.
+
+Sign-off (``signoff run signoff/monza_grf.toml -j 10 --record``, 56 min):
+**SIGNOFF FAIL**. Figures in ``runs/signoff.csv``.
+
+============= ======================================================================
+check         result
+============= ======================================================================
+slack         setup -548 ps at SS (1,834 endpoints), -368 ps at TT, -253 ps at FF;
+              hold -74 ps at SS and -70 ps at FF on lane writeback inputs into
+              the slices; removal -109 ps at SS on the reset synchronizer in
+              shift mode; lane output setup -26 ps at SS on 171 ports
+electrical    slew up to 1,133 ps on 575 pins at SS (limit 320)
+clocks        port skew 77 ps at SS on 70 writeback tap registers (limit 45);
+              clock-pin slew 219 ps at TT on 16 fill-bus flops (limit 60)
+routing       7,910 violations of the LEF's rules, the router's markers
+drc           1,909 markers in rules that stock blocks keep (M4.AUX.3 676, M4.S.2
+              560, M4.S.1 462, V3.S.2 32, M5.S.2 22 and 11 more rules), on 488
+              of the die's 2,436 windows; 649,560 in stock rules
+lvs           430 shorts, VDD to VSS among them
+ir            3.4% (VDD) and 6.7% (VSS) against 1.5%, in the south strip
+structure     ten unread inputs, bits 17 to 8 of ``sched_req_data``, not listed
+levels        the slice's own run (slice-r1) fails, and its RTL has changed since
+power         pass, 740.1 mW at TT with the workload, each slice counted at the
+              90.01 mW of its own run
+others        lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl,
+              crossings, placement, grid, macros, parasitics, corners, sdc,
+              constrained, exceptions: pass
+============= ======================================================================
+
+The IR drop sits where the floorplan's strap guards had taken most of the
+south strip's M5 straps away (123 VDD and 195 VSS segments left of 379 each).
+That floorplan is fixed (commit 18a66e1: only the 8 tracks that a strap
+actually covers are guarded) but the top was not rerun with it. The unread
+inputs are listed in the configuration now; ``structure`` was not rerun.
+
+The own checks on this database: ``make flat-timing`` FLAT-TIMING FAIL (SS:
+setup -692 ps over the whole block, slices 4 to 7 clocked 50 to 74 ps after
+the top's registers; FF: hold -63 ps, offsets 41 to 59 ps; limit 30 ps),
+``make level-report`` LEVEL-REPORT PASS (top registers 738 to 938 ps at SS,
+mean 834.5; block 374,582 cells, 19.3% SLVT). ``make scan-flush-monza_grf``
+SCAN-FLUSH FAIL (2,475 s in Icarus): every chain shifts, and the 32 slice
+chains hold all 54,008 slice flops, but the top's four chains hold 6,412 of
+its 6,577 scan flops (``chains hold 60420 flops, the netlist has 60585 scan
+flops``). All 36 chains passed on the placed top of run top-r0, so a stage
+after placement took 165 flops off their chains; which one was not found.
+
+Fixes for the next run, from these reports: more routing capacity in the
+middle of the north strip (spread R1, R2, the residency table and the engine
+along the strip, or more rows there), a clock that reaches the slices earlier
+instead of padding the top's registers late, and more router passes.
+
+
+slice-r2
+--------
+
+The RTL changes that run slice-r1 called for (commits de99a02 and 836f5a9:
+head data, mask and age of the write buffer held in a register per bank, and
+the collector's complete, on-time and late flags registered a cycle ahead),
+with the flow of commit f5b8ef7 (clock leaves at most 20 um across, hold
+repaired at global route even where setup then fails), by ``make
+finish-grf_slice views-grf_slice SLICE_ECO=0 THREADS=8 ROUTE_ITERATIONS=6``
+in a clone of that commit. It was stopped in the global-route stage.
+
+=================== ============ ============ ============= ==============
+stage               WNS (ps)     TNS (ps)     hold (ps)     cells, util
+=================== ============ ============ ============= ==============
+synthesis                                                   36,514
+global placement    -94.0        -40,477      -7.8          37,993, 54.8%
+placed              -34.9        -179         -7.9          38,007, 54.8%
+tree, repaired      -111.7       -16,328      -50.0         43,675, 58.2%
+=================== ============ ============ ============= ==============
+
+The estimates on the synthesized netlist had the head-data path at one or
+two levels (+660 ps against +290 ps before) and the collector-to-tag path at
+seven levels (+556 ps against +415 ps). After the tree R4 still fails by
+112 ps, now on the arbitration (``g_collector[1].u_collector.pending[0]`` to
+the SRAM address, 18 levels), as it did before the change at this stage
+(run slice-r1, -109 ps); the head-data path only failed once routed.
+
+Global routing needed 39 extra iterations and 30 minutes to remove its
+overflow, against 70 s without overflow on slice-r1, and ended at 626,296 um
+of wire (M3 at 69% of its tracks). The repair that follows it (``repair_design``
+with incremental routes, which dropped the non-default rule of one clock net
+after another with ``GRT-0273``) had not finished after 80 minutes, and the
+run was stopped. The change added 2,673 synthesized cells (the per-bank data
+copies and their 16-way successor selects), which took the slice from 53.0% to
+54.8% at global placement and 58.2% after the tree; the floorplan check still
+passes (within 2 points of 53%). Where the new registers were placed, and
+which channel the extra wires crowd, was not examined before the stop. Not
+run: detailed routing, finish, views, sign-off. The slice's
+GDS, views and sign-off record stay those of run slice-r1, which the top is
+built on.
+
+Next: read the congestion map and the placement of the head registers at
+global route. If the 128-bit copies cross the channels, a region per bank
+beside its SRAMs is the first fix to try, judged at global route before any
+detailed route.
+
