@@ -594,30 +594,32 @@ top-r2
 
 The top to GDS on the views of the routed slice of run slice-r1, with the RTL
 of the freeze for the top (its synthesized netlist is unchanged by the later
-slice changes) and the flow of commit b959ac7: M5 straps kept off the slices'
+slice changes) and the flow of commit b959ac7, with the finish stage of
+commit 9ebba1d: M5 straps kept off the slices'
 pin tracks (commit 077363d), a north strip of 160 rows, layer adjustments of
 0.25 on M2 to M7 in the global route and in the placer's routability mode
 (commit d8c16cd), and a bounded setup repair at global route. The detailed
-router was capped at two passes (``ROUTE_ITERATIONS=1``) so that the run
-reached GDS and sign-off within the session. Commands: ``make
+router was capped at two passes (``ROUTE_ITERATIONS=1``), since each pass
+takes 25 to 40 minutes here, so that the run reached GDS and sign-off. Commands: ``make
 build/monza_grf/pnr/monza_grf.gds views-monza_grf
 SLICE_DATABASE=build/slice-r1/7_final.odb`` at 7 to 12 threads, the slice
-views taken from a copy of slice-r1's final database. Picture (routing
+views taken from a copy of slice-r1's final database kept apart from the
+slice's own build folder. Picture (routing
 congestion of the final database): ``runs/images/monza_grf_7_final.png``.
 
 .. image:: images/monza_grf_7_final.png
    :width: 480
 
-=============== ======= ======= ======== ============ ==========
-stage           cells   util    WNS      TNS          hold
-=============== ======= ======= ======== ============ ==========
-floorplan       24,723  74.0%   +28.3    0            -10.1
-placed          32,627  74.3%   -9.8     -36          +2.1
-tree, repaired  40,474  74.7%   -265.0   -274,263     -75.8
-balanced        40,678  74.7%   -408.9   -301,099     -113.3
-global route    41,094  74.7%   -818.3   -90,807      -73.9
-final, extracted 41,094 74.7%   -548.0   -102,910     -59.6
-=============== ======= ======= ======== ============ ==========
+================ ======= ======= ======== ============ ==========
+stage            cells   util    WNS      TNS          hold
+================ ======= ======= ======== ============ ==========
+floorplan        24,723  74.0%   +28.3    0            -10.1
+placed           32,627  74.3%   -9.8     -36          +2.1
+tree, repaired   40,474  74.7%   -265.0   -274,263     -75.8
+balanced         40,678  74.7%   -408.9   -301,099     -113.3
+global route     41,094  74.7%   -818.3   -90,807      -73.9
+final, extracted 41,094  74.7%   -548.0   -102,910     -59.6
+================ ======= ======= ======== ============ ==========
 
 The floorplan check that stopped run top-r1 passes: 4,288 lane and scan pin
 tracks are kept free of M5 straps between each slice and the die edge, and
