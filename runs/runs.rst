@@ -659,7 +659,7 @@ keep-outs, 2,250 metal spacing, 1,114 shorts, 841 end-of-line spacing and 463
 cut spacing, nearly all on M2 to M4. 8,307 of the 8,357 markers lie in the
 north strip, 7,670 of them between x = 350 and 650 um; the south strip has
 31. Against run top-r0 (64,100 after the first pass) the
-adjustments halved the first pass. The route stage now hands on its database
+adjustments and the taller strip together halved the first pass. The route stage now hands on its database
 with its markers, as the slice's does.
 
 Sign-off (``signoff run signoff/monza_grf.toml -j 10 --record``, 56 min):
