@@ -73,13 +73,9 @@ foreach inst [$block getInsts] {
 puts "placement: [llength $held] writeback taps and lockstep copies set above their lane ports"
 
 # GLOBAL PLACEMENT
-# The routability mode sees the same layers and adjustments as the global
-# route, so that it spreads the north strip where the route runs short.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_placement -timing_driven -routability_driven -density $place_density
+# No routability mode: with the slices blocking M1 to M6 it read most tiles
+# as overflowed and reverted to its first inflation (run top-r2).
+global_placement -timing_driven -density $place_density
 foreach inst $held { $inst setPlacementStatus PLACED }
 estimate_parasitics -placement
 

@@ -162,8 +162,10 @@ proc detailed_placement {args} {
 }
 
 # The strips are mostly empty, so a density from the cells' share of the rows
-# spread every unit thin along them. This one keeps each unit compact.
-set place_density 0.40
+# spreads every unit thin along them. At 0.40 the units sat in the middle
+# third of the north strip, whose wiring the detailed router could not
+# finish (run top-r2), so they are spread over about half of it.
+set place_density 0.25
 
 # CLOCK TREE
 set clock_wire_layer M5
