@@ -100,9 +100,11 @@ set repair_iterations 60
 set signal_layers M2-M6
 set clock_layers M4-M6
 # With 0.5 on M2 and 0.3 above, global routing was still in overflow after
-# 100 extra iterations; with 0.25 on every layer it routed without overflow
-# in 70 s, M3 at 65% of its tracks.
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+# 100 extra iterations. The head registers of the write buffer then filled
+# the channels' vertical tracks beside lanes 1 and 2, and with 0.25 on every
+# layer the route took 30 minutes and the repairs after it never ended (run
+# slice-r2). With 0.15 on the vertical M3 and M5 the same tree routed in 76 s.
+set layer_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.25}
 set route_iterations 64
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
