@@ -754,8 +754,31 @@ run: detailed routing, finish, views, sign-off. The slice's
 GDS, views and sign-off record stay those of run slice-r1, which the top is
 built on.
 
-Next: read the congestion map and the placement of the head registers at
-global route. If the 128-bit copies cross the channels, a region per bank
-beside its SRAMs is the first fix to try, judged at global route before any
-detailed route.
+Diagnosis, on this run's databases in scratch sessions of ``global_route
+-congestion_iterations 0 -allow_congestion`` (a global route with no extra
+iterations, 12 s), since the map at the end of the stage shows no overflow:
+
+- The tree's database overflows on 4,952 gcells before any extra iteration,
+  4,757 of them vertical, in the inner halves of both channels beside lanes
+  1 and 2 (x = 25 to 40 um and 50 to 65 um) and between y = 40 and 130 um,
+  the height of banks 0 and 1. The nets in them are the SRAM read data of
+  banks 2 and 3 on their way to the collectors in the south band (each over
+  about 240 gcells), the entries' 16-way successor selects and the copies.
+- All four banks' copies (``u_wb_buffer.g_bank[*].first_data``, 512 flops)
+  were placed with the entries' data between y = 40 and 150 um, median
+  80 to 92 um, not beside their own banks. The window x = 25 to 40 um,
+  y = 60 to 130 um holds 234 entry flops, 92 copy flops and 455 OA22 and
+  OA222 cells of the selects.
+- Overflow before extra iterations, M3 and M5 (gcells): 8,921 at global
+  placement with the write buffer of the freeze (the RTL before commit
+  de99a02, same flow), 12,052 with the copies. The copies cost about a third
+  more. The same count at the placed stage (13,164) and after the tree
+  (13,278) shows that the tree does not add to it.
+- A lower placement density (0.42 in place of 0.467) left it at 11,678.
+- With a layer adjustment of 0.15 on M3 and M5 (0.25 elsewhere) the tree's
+  database routed without overflow in 76 s (13 extra iterations), and with
+  0.10 in 57 s, against 30 minutes at 0.25.
+
+Fix: 0.15 on M3 and M5 for the slice (commit 0f61607), run slice-r3. The
+copies stay, since the head-data path was the slice's worst after routing.
 
