@@ -40,6 +40,26 @@ proc make_case {name args} {
     return 1
 }
 
+# A bench run names one case in +mistime=, which moves an event of that case so that its
+# scenario does not happen. The bench then prints BENCH FAIL but still exits with 0, so the
+# log is judged and not the exit code.
+proc expect_bench_failure {name expected args} {
+    set log [file join $::out bench_$name.log]
+    set started [clock seconds]
+    set crashed [catch {exec {*}$args >& $log}]
+    set seconds [expr {[clock seconds] - $started}]
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set line [lsearch -inline -regexp [split $text \n] $expected]
+    if {!$crashed && [regexp -line {^BENCH FAIL$} $text] && $line ne ""} {
+        puts "PASS bench_$name: the bench failed in $seconds s with: [string trim $line]"
+    } else {
+        puts "FAIL bench_$name: [expr {$crashed ? "the bench did not finish" : "no BENCH FAIL with a line matching"}] '$expected', see $log"
+        incr ::misses
+    }
+}
+
 # RESET-X
 set rtl [file join $out reset_x_rtl]
 if {[make_case reset_x_rtl tclsh [file join $cases reset_x drop_reset.tcl] $rtl]} {
@@ -71,6 +91,36 @@ set ::env(CASE_TARGET) [file join $out slvt_heavy.odb]
 if {[make_case slvt_heavy openroad -exit -no_init -threads 4 [file join $cases level_report slvt_heavy.tcl]]} {
     expect_failure level_report_slvt {^miss: grf_slice has .* SLVT cells, over 32%} \
         tclsh [file join $root scripts level_report.tcl] -dry_run $::env(CASE_TARGET) none $top_database none
+}
+
+# BENCH SCENARIOS
+# The bench is built once in Verilator from the slice's design file, with the kit's
+# sequential cells for the ICG inside grf_clock_gate.
+package require json
+set handle [open [file join $root designs grf_slice.json]]
+set design [json::json2dict [read $handle]]
+close $handle
+set sources {}
+foreach source [concat [dict get $design files] [dict get $design bench files]] {
+    lappend sources [file join $root $source]
+}
+set includes {}
+foreach folder [lsort -unique [concat [dict get $design inc] [dict get $design bench inc]]] {
+    lappend includes -I[file join $root $folder]
+}
+set bench [file join $out bench]
+set cells [file join $::env(FLOW_HOME) platforms asap7 verilog stdcell asap7sc7p5t_SEQ_RVT_TT_220101.v]
+if {[make_case bench verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+        {*}$includes --top-module [dict get $design bench top] --Mdir $bench -o bench \
+        [file join $root tb fakeram7_256x32.v] $cells {*}$sources]} {
+    set period [dict get [lindex [dict get $design clocks] 0] period_ns]
+    set handle [open [file join $cases bench_scenarios mistimed_runs.txt]]
+    set runs [read $handle]
+    close $handle
+    cd $root
+    foreach {name test expected} $runs {
+        expect_bench_failure $name $expected [file join $bench bench] +test=$test +mistime=$name +period_ns=$period
+    }
 }
 
 if {$misses} {

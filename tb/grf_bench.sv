@@ -42,6 +42,17 @@ package grf_bench_pkg;
     string test_name;
     int    watchdog;
     bit    finished;
+    string mistimed;    // case named by +mistime=, empty for none
+
+    // +mistime=NAME moves one event of case NAME so that its scenario does not happen, and
+    // the case's check that the scenario happened must then fail. No other case changes.
+    string mistimings [$] = '{"held_write", "buffer_depth", "buffered_read", "fresh_successor",
+                              "spill_in_progress", "spill_counted_in_v", "fill_out_of_p",
+                              "wake_over_spill_start", "block_0_away", "replay_at_reset"};
+
+    function bit mistime(string name);
+      return mistimed == name;
+    endfunction
 
     function void finish_fail(string why);
       if (finished) return;
@@ -710,6 +721,7 @@ package grf_bench_pkg;
       send(pkt_issue(0, tc, 0, 3'b001, 1, 0, 0, 0, 0));
       send(pkt_issue(3, tr, 0, 3'b001, 6, 0, 0, 0, 0));
       at = m.cycle + 3;
+      if (mistime("held_write")) at += 2;
       wb_plan.push_back('{at: at, valid: 8'hff, tag: {8{5'(tw)}}, mask: '1, data: new_value});
       wait_quiet();
       wb_manual[tw] = 0;
@@ -1073,13 +1085,14 @@ package grf_bench_pkg;
         wb_plan.push_back('{at: at + i, valid: 8'hff, tag: {8{5'(wtag[i])}}, mask: '1, data: pile_data[i]});
       end
       if (reread >= 0) begin
-        bit buffered;
         while (m.cycle < at + reread) @(negedge vif.clk);
+        if (mistime("buffered_read")) begin
+          while (!buffered(warps[reread], regs[reread])) @(negedge vif.clk);
+          while (buffered(warps[reread], regs[reread])) @(negedge vif.clk);
+        end
         read_regs(warps[reread], regs[reread], -1, -1, tr);
         while (tag_reserved[tr]) @(negedge vif.clk);
-        buffered = 0;
-        foreach (m.wbuf[i]) if (m.wbuf[i].warp == warps[reread] && m.wbuf[i].reg_num == regs[reread]) buffered = 1;
-        check(buffered, "the write left the buffer before the read was accepted");
+        check(buffered(warps[reread], regs[reread]), "the write left the buffer before the read was accepted");
       end
       cycles(wtag.size() + 4);
       foreach (wb_manual[i]) wb_manual[i] = 0;
@@ -1089,9 +1102,14 @@ package grf_bench_pkg;
       wait_quiet();
     endtask
 
+    function bit buffered(int w, int r);
+      foreach (m.wbuf[i]) if (m.wbuf[i].warp == w && m.wbuf[i].reg_num == r) return 1;
+      return 0;
+    endfunction
+
     task buffer_sweep(int base);
       m.max_buffered = 0;
-      for (int lead = 0; lead <= 2; lead++) case_buffer_depth(base, 10, lead, -1);
+      for (int lead = 0; lead <= 2; lead++) case_buffer_depth(base, mistime("buffer_depth") ? 0 : 10, lead, -1);
       check(m.max_buffered == WBUF_DEPTH, $sformatf("only %0d writes buffered", m.max_buffered));
       for (int odd = 8; odd <= 12; odd++)
         for (int lead = -4; lead <= 0; lead += 2)
@@ -1183,7 +1201,7 @@ package grf_bench_pkg;
       for (int lead = 0; lead <= 2; lead++) case_buffer_depth(0, 10, lead, -1, 14);
       test_name = "write buffer head moved to an entry written one cycle before";
       for (int slot = 5; slot <= 15; slot += 5)
-        for (int lag = -1; lag <= 1; lag++) case_fresh_successor(slot, 10, lag);
+        for (int lag = -1; lag <= 1; lag++) case_fresh_successor(slot, mistime("fresh_successor") ? 0 : 10, lag);
       start_clean(6, 16);
       for (int w = 8; w < 13; w++) send(pkt_alloc(w, 4));
       wait_sent(600);
@@ -1580,7 +1598,15 @@ package grf_bench_pkg;
         check(m.cycle < watchdog - 10, "no spill beat of warp A");
         @(negedge vif.clk);
       end
+      if (mistime("spill_in_progress")) begin
+        l1_req_budget = -1;
+        wait_settled(4000);
+      end
       check(m.blk[a][0] == B_SPILLING && m.blk[a][1] == B_RESIDENT, "block 0 of warp A alone is not spilling");
+      if (mistime("spill_counted_in_v")) begin
+        l1_req_budget = -1;
+        wait_settled(4000);
+      end
       send(pkt_warp(K_WAKE, a));
       send(pkt_alloc(b, 3));
       send(pkt_setup(22'h2a5, 128));
@@ -1631,6 +1657,11 @@ package grf_bench_pkg;
         check(m.cycle < watchdog - 10, "no fill read for warp A");
         @(negedge vif.clk);
       end
+      if (mistime("fill_out_of_p")) begin
+        l1_hold_rsp = 0;
+        l1_rsp_budget = -1;
+        while (m.fill_rsp[a][0] == 0) @(negedge vif.clk);
+      end
       send(pkt_alloc(b, 2));
       wait_sent();
       cycles(20);
@@ -1672,7 +1703,7 @@ package grf_bench_pkg;
         mark = m.event_log.size();
         spills_before = m.spills_done;
         send(pkt_warp(K_SLEEP, a));
-        repeat (gap) send(64'h0);
+        repeat (mistime("wake_over_spill_start") ? gap + 40 : gap) send(64'h0);
         send(pkt_warp(K_WAKE, a));
         wait_sent();
         wait_settled(4000);
@@ -1749,7 +1780,7 @@ package grf_bench_pkg;
       write_pattern(a, 16, 6);
       wait_quiet();
       send(pkt_warp(K_SLEEP, a));
-      send(pkt_setup(22'h2a5, 9));
+      send(pkt_setup(22'h2a5, mistime("block_0_away") ? 8 : 9));
       wait_sent();
       wait_settled();
       send(pkt_setup(22'h2a5, 128));
@@ -1809,6 +1840,12 @@ package grf_bench_pkg;
       l1_hold_rsp = 1;
       l1_rsp_budget = 0;
       send(pkt_warp(K_WAKE, a));
+      if (mistime("replay_at_reset")) begin
+        l1_hold_rsp = 0;
+        l1_rsp_budget = -1;
+        wait_sent();
+        wait_settled();
+      end
       send(pkt_issue(a, t[3], 0, 3'b001, 0, 0, 0, 0, 0));
       wait_sent();
       cycles(20);
@@ -2131,6 +2168,7 @@ package grf_bench_pkg;
       finished = 0;
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
       if (!$value$plusargs("seed=%d", seed)) seed = 1;
+      if (!$value$plusargs("mistime=%s", mistimed)) mistimed = "";
       rng = 64'h9e37_79b9_7f4a_7c15 ^ (seed * 64'h0000_0100_0000_01b3);
       if (rng == 0) rng = 1;
       void'(rnd());
@@ -2178,6 +2216,7 @@ package grf_bench_pkg;
 
     // MAIN
     task run();
+      string known [$];
       // rst_n falls before the first edge, so that the synchronizer sees an edge to clear on
       #(period_ns * 0.25);
       vif.rst_n = 1'b0;
@@ -2185,6 +2224,8 @@ package grf_bench_pkg;
       @(negedge vif.clk);
       vif.rst_n = 1'b1;
       wait_running();
+      known = mistimings.find(name) with (name == mistimed);
+      if (mistimed != "" && known.size() == 0) finish_fail($sformatf("unknown case %s for +mistime", mistimed));
 
       case (test_name)
         "operands": run_operands();
