@@ -54,6 +54,7 @@ foreach {name path} $databases {
 # the same function, so their models are the RVT ones renamed.
 set kit [file join $::env(FLOW_HOME) platforms asap7 verilog stdcell]
 set models {}
+set delayed 0
 foreach suffix {R L SL} {
     set model [file join $out cells_$suffix.v]
     set handle [open $model w]
@@ -64,11 +65,17 @@ foreach suffix {R L SL} {
         if {$suffix ne "R"} {
             regsub -all {_ASAP7_75t_R\M} $text "_ASAP7_75t_$suffix" text
         }
+        # The models have no delays, so a flop whose clock passes more tree
+        # buffers and balance pads than its chain neighbour's samples SI after
+        # the neighbour has already switched, and the chain reads short. Every
+        # flop output is given 10 ps to keep each shift to one flop.
+        incr delayed [regsub -all -line {^(\s*)buf \((QN?),} $text {\1buf #0.01 (\2,} text]
         puts $handle $text
     }
     close $handle
     lappend models $model
 }
+if {$delayed == 0} { stop "no flop output found in the cell models to delay" }
 
 # FLOPS ON CHAINS
 proc count {path pattern} {
