@@ -131,6 +131,16 @@ core. The records below the table give the causes and fixes.
      - not run
      - 6,854 cells + 5,618 SRAM, 58.2% (tree)
      - 43,675
+   * - `slice-r3`_
+     - grf_slice
+     - routed (4 router passes), GDS, views
+     - -524.9
+     - -272,510
+     - -39.8
+     - 0
+     - 659 router markers
+     - 7,144 cells + 5,618 SRAM, 59.5%
+     - 46,431
 
 Synthesis counts (``make synth-grf_slice`` and ``make synth-monza_grf``, SS,
 LVT, RVT and SLVT):
@@ -781,4 +791,73 @@ iterations, 12 s), since the map at the end of the stage shows no overflow:
 
 Fix: 0.15 on M3 and M5 for the slice (commit 0f61607), run slice-r3. The
 copies stay, since the head-data path was the slice's worst after routing.
+
+
+slice-r3
+--------
+
+The slice of commit 0f61607 (RTL with the head registers, 0.15 on M3 and M5
+in the global route) to GDS by ``ROUTE_ITERATIONS=3 make finish-grf_slice
+views-grf_slice SLICE_ECO=0 THREADS=8``, from the floorplan on. The ECO stage
+was not run. Picture (routing congestion of the final database):
+``runs/images/grf_slice_r3_7_final.png``.
+
+.. image:: images/grf_slice_r3_7_final.png
+   :width: 180
+
+=================== ============ ============ ============= ==============
+stage               WNS (ps)     TNS (ps)     hold (ps)     cells, util
+=================== ============ ============ ============= ==============
+global placement    -94.0        -40,477      -7.8          37,993, 54.8%
+placed              -34.9        -179         -7.9          38,007, 54.8%
+tree, repaired      -111.7       -16,328      -50.0         43,675, 58.2%
+global route        -507.3       -233,420     -40.9         46,431, 59.5%
+final, extracted    -524.9       -272,510     -39.8         46,431, 59.5%
+=================== ============ ============ ============= ==============
+
+Global routing took 1 min 43 s (11 extra iterations) without overflow, and
+the whole stage with its repairs 25 minutes. The detailed router left
+28,682, 9,202, 7,942 and 659 markers after its four passes (``GRF-0602 659
+routing violations left``): 258 metal spacing, 221 end-of-line keep-outs,
+98 shorts, 44 end-of-line spacing and 25 cut spacing. Of the sign-off's 597
+rule violations, 404 lie between y = 80 and 150 um, most in channel A
+(x = 10 to 40 um), where the global route had been tightest.
+
+Worst paths of the final database (SS, extracted)::
+
+    group        slack  arrival levels  start -> end
+    worst       -524.9   1764.8     25  u_wb_buffer.wb_valid -> g_collector[0].u_collector.at_head[2]
+    R4          -255.6   1406.0     20  g_collector[1].u_collector.busy -> ...g_lane[0].u_sram.u_ram/addr_in[3]
+    lanes_in    -188.6   1340.4      2  lane_wb_tag[1] -> u_wb_buffer.wb_tag[1]
+    requests     -84.1   1295.0     10  req_src_bank[2] -> u_request.r3_waiting[1]
+    lanes_out    -69.0    666.8      3  u_dispatch.lane_opnd_data[192] -> lane_opnd_data[192]
+    R5          +107.7   1118.5      4  ...g_lane[1].u_sram.u_ram/clk -> u_spill_fifo.spill_data[56]
+
+The head registers did what they were for: the head-data path no longer
+appears, R5 gained 230 ps and hold improved by 12 ps. The slice is still
+worse than run slice-r1 (-402 ps) because the path from a new writeback
+(``wb_valid``) through the write-buffer lookup into the collectors' and the
+request queue's at-head flags has 24 to 25 levels; it was -507 ps at global
+route already and is the next RTL change. ``lane_wb_tag`` into ``wb_tag``
+(-189 ps, slew 546 ps) is a port input that fans out across the channel.
+
+Sign-off (``signoff run signoff/grf_slice.toml -j 8 --record``, 13 min):
+**SIGNOFF OPEN** (not signed off), 21 checks pass (IR 0.37%, power 92.2 mW,
+equivalence, gate simulation, coverage, mutants, crossings, placement, grid,
+sdc, exceptions and the rest), 6 open with rows in ``signoff/pending``:
+
+============= ======================================================================
+check         result
+============= ======================================================================
+slack         setup -525 ps at SS (1,558 of 15,306 endpoints); hold -39.8 ps at FF
+              (112 endpoints, shift paths and lane writeback inputs), -38.8 ps at
+              SS; lane output setup -70 ps at SS on 3 ports
+electrical    slew up to 546 ps against 320 on 67 pins at SS
+clocks        clock-pin slew 232 ps at TT against 60 on 360 write-buffer entry flops
+routing       597 violations of the LEF's rules
+drc           6 markers in 2 rules beyond a stock block's (M4.S.1 4, V4.S.1-2-3 2)
+lvs           59 shorts, one of them to VDD and one to VSS
+============= ======================================================================
+
+Not run: the ECO stage, a fifth router pass.
 
