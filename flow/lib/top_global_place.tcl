@@ -65,7 +65,8 @@ foreach inst [$block getInsts] {
     set bterm [feeding_port [$data getNet] 4]
     if {$bterm eq "" || ![string match lane_wb_* [$bterm getName]]} continue
     set box [$bterm getBBox]
-    set y [expr {$unit eq "g_tap" ? $slice_y0 - $row_height : $slices_north}]
+    set gap [expr {$slice_halo_rows * $row_height}]
+    set y [expr {$unit eq "g_tap" ? $slice_y0 - $gap - $row_height : $slices_north + $gap}]
     $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
     lappend held $inst

@@ -236,12 +236,25 @@ proc balance_pads {before after} {
         lappend lines [format "round %d: target %s, pad delay %s" $round $reference \
             [join [lmap corner $::corners {format "%s %.1f ps" $corner [dict get $::pad_delay $corner]}] ", "]]
 
+        # The slices' branch cannot be made earlier, so where it arrives later
+        # than its insertion delay ahead of the latest group, the top's
+        # registers are brought to it instead.
+        set top_target {}
+        foreach corner $::corners {
+            set target [dict get $means $reference $corner]
+            dict for {name group} $::groups {
+                if {[dict get $group kind] ne "slices"} continue
+                set target [expr {max($target, [dict get $means $name $corner] + [slice_insertion $corner])}]
+            }
+            dict set top_target $corner $target
+        }
+
         uplevel #0 $before
         set previous {}
         dict for {name group} $::groups {
             set shortfall {}
             foreach corner $::corners {
-                set target [dict get $means $reference $corner]
+                set target [dict get $top_target $corner]
                 if {[dict get $group kind] eq "slices"} { set target [expr {$target - [slice_insertion $corner]}] }
                 dict set shortfall $corner [expr {$target - [dict get $means $name $corner]}]
             }

@@ -1,6 +1,7 @@
 set trunk_buffer BUFx12_ASAP7_75t_L
 set trunk_leaves 16                    ;# about 48 um of the north strip each
 set trunk_segment 50.0                 ;# longest trunk wire without a repeater, um
+set slice_trunk_segment 150.0          ;# the same on the slice branch, which must lead the registers by the slices' insertion
 set trunk_y [expr {$slices_north + $north_rows * $row_height / 2}]
 set gate_reach 80.0                    ;# farthest trunk net that a clock gate may join, um
 set slice_trunk_rise 8.1              ;# slice branch above the slices' pin row, um
@@ -40,7 +41,8 @@ puts [format "clock: %d slices, %d south registers, %d clock gates, %d registers
 # stands in the middle of its leaves, and a segment longer than trunk_segment
 # gets repeaters, so that every leaf sees the same buffers and wire. Returns
 # the leaf nets from west to east.
-proc trunk {name input positions y} {
+proc trunk {name input positions y {segment ""}} {
+    if {$segment eq ""} { set segment $::trunk_segment }
     set x [expr {([lindex $positions 0] + [lindex $positions end]) / 2.0}]
     set output [clock_buffer $name $input $x $y]
     if {[llength $positions] == 1} { return [list $output] }
@@ -48,13 +50,13 @@ proc trunk {name input positions y} {
     set leaves {}
     foreach side {west east} part [list [lrange $positions 0 [expr {$half - 1}]] [lrange $positions $half end]] {
         set target [expr {([lindex $part 0] + [lindex $part end]) / 2.0}]
-        set steps [expr {int(ceil(abs($target - $x) / $::trunk_segment - 1e-6)) - 1}]
+        set steps [expr {int(ceil(abs($target - $x) / $segment - 1e-6)) - 1}]
         set net $output
         for {set step 1} {$step <= $steps} {incr step} {
             set along [expr {$x + ($target - $x) * $step / ($steps + 1.0)}]
             set net [clock_buffer ${name}_${side}_repeater$step $net $along $y]
         }
-        lappend leaves {*}[trunk ${name}_$side $net $part $y]
+        lappend leaves {*}[trunk ${name}_$side $net $part $y $segment]
     }
     return $leaves
 }
@@ -169,7 +171,7 @@ foreach iterm $slice_pins { lappend slice_order [list [centre_x $iterm] $iterm] 
 set slice_order [lsort -real -index 0 $slice_order]
 set positions {}
 foreach item $slice_order { lappend positions [lindex $item 0] }
-set slice_leaves [trunk clock_slices $root_net $positions [expr {$slices_north + $slice_trunk_rise}]]
+set slice_leaves [trunk clock_slices $root_net $positions [expr {$slices_north + $slice_trunk_rise}] $slice_trunk_segment]
 foreach item $slice_order leaf $slice_leaves { [lindex $item 1] connect $leaf }
 global_connect
 puts [format "clock: %d trunk nets under the leaves and gates" [llength $tap_nets]]

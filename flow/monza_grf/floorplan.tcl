@@ -70,14 +70,12 @@ foreach row [$block getRows] {
 }
 
 # ROWS AND TAPS
-# Rows run on under the slices' south edge, where the lane buffers sit
-# right below the pins.
 tapcell \
     -distance $tap_distance \
     -tapcell_master $tap_master \
     -endcap_master $tap_master \
     -halo_width_x $slice_halo \
-    -halo_width_y 0
+    -halo_width_y [expr {$slice_halo_rows * $row_height}]
 
 # POWER GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -118,6 +118,11 @@ for {set i 0} {$i < $bump_columns} {incr i} {
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set slice_halo 1.08                    ;# rows stop this far from a slice's sides
+# The follow-pin rails on the slices' south and north edges got vias to the
+# M5 straps only in the channels (154 against 1,138 on the other rails), and
+# run top-r3 read 2.5% of VSS drop in the rows beside them. One row is left
+# out on each edge.
+set slice_halo_rows 1
 
 # CELLS
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL*}
@@ -154,7 +159,8 @@ proc detailed_placement {args} {
         lassign [$inst getLocation] x y
         if {$x < $west || $x > $east || $y < $south || $y >= $north} continue
         set height [[$inst getMaster] getHeight]
-        $inst setLocation $x [expr {$y - $south < $north - $y ? $south - $height : $north}]
+        set gap [expr {round($::slice_halo_rows * $::row_height * $dbu)}]
+        $inst setLocation $x [expr {$y - $south < $north - $y ? $south - $gap - $height : $north + $gap}]
         incr moved
     }
     puts "placement: $moved cells moved off the slice row"
