@@ -131,6 +131,26 @@ core. The records below the table give the causes and fixes.
      - not run
      - 6,854 cells + 5,618 SRAM, 58.2% (tree)
      - 43,675
+   * - `top-r3`_
+     - monza_grf
+     - routed (3 router passes), GDS, views
+     - -315.8
+     - -270,689
+     - -123.0
+     - 0
+     - 2,963 router markers
+     - 6,491 cells + 8 slices, 74.9%
+     - 44,390
+   * - `top-t4`_
+     - monza_grf
+     - clock balance (trial)
+     - -215.0
+     - -116,505
+     - -105.3
+     - not run
+     - not run
+     - not measured
+     - not counted
    * - `slice-r3`_
      - grf_slice
      - routed (4 router passes), GDS, views
@@ -860,4 +880,161 @@ lvs           59 shorts, one of them to VDD and one to VSS
 ============= ======================================================================
 
 Not run: the ECO stage, a fifth router pass.
+
+
+top-r3
+------
+
+The top of commit d802b4b (RTL with the early clock-gate enables, the
+floorplan whose strap guards cover only the 8 tracks a strap really covers,
+the north strip's units placed at a density of 0.25 and without the placer's
+routability mode), by ``ROUTE_ITERATIONS=2 make build/monza_grf/pnr/monza_grf.gds
+views-monza_grf SLICE_DATABASE=build/slice-r1/7_final.odb THREADS=6``, in a
+clone beside the slice's run. It was placed, routed and repaired against
+slice-r1's timing views, since slice-r3 was routed at the same time. Once
+slice-r3 was done, the slice views were written again from its final
+database (abstract and strap file identical to slice-r1's), and the top's GDS
+and hand-off views were made again from the same routed top with
+``make -o build/monza_grf/pnr/7_final.odb`` so that no stage reran. The
+sign-off reads slice-r3's views and GDS. Picture (routing congestion):
+``runs/images/monza_grf_r3_7_final.png``.
+
+.. image:: images/monza_grf_r3_7_final.png
+   :width: 480
+
+================ ======= ======= ======== ============ ==========
+stage            cells   util    WNS      TNS          hold
+================ ======= ======= ======== ============ ==========
+floorplan        27,282  74.1%   -703.2   -5,626       -10.1
+placed           35,580  74.4%   -24.3    -24          +1.3
+tree, repaired   43,459  74.8%   -116.2   -254,251     -70.1
+balanced         43,515  74.8%   -331.1   -428,103     -113.6
+global route     44,390  74.9%   -265.2   -177,909     -95.1
+final, extracted 44,390  74.9%   -315.8   -270,689     -123.0
+================ ======= ======= ======== ============ ==========
+
+Spreading the units took them from the middle third of the north strip to
+x = 290 to 700 um. Global routing then took 2 min (7 extra iterations) against
+13.5 min, for 1,020,225 um of wire against 1,227,888, with no overflow. The
+detailed router left 19,043, 4,047 and 2,639 markers after its three passes
+(32,846 and 8,357 after two in run top-r2), and 2,963 at the end of the stage
+(``GRF-0602``): 1,099 end-of-line keep-outs, 770 metal spacing, 273
+end-of-line spacing, 244 cut spacing, 226 shorts. 2,858 of them lie in the
+north strip and 2,248 between x = 350 and 650 um, so the middle is still the
+tightest part.
+
+Worst paths of the final database (SS, extracted, slice-r1's views)::
+
+    returns   -315.8  u_slice7/clk -> u_sched_in.sched_req_ready   (8 levels)
+    requests  -292.6  u_issue.req_src_row[16] -> u_slice0/req_src_row[16]
+    l1_in     -152.7  l1_req_ready -> u_l1_port.l1_req_data[236]   (11 levels)
+    lanes_in  -132.3  lane_wb_tag[34] -> g_tap[6].u_wb_tap.tap_tag[4]
+    lanes_out -126.8  u_slice5/clk -> lane_opnd_data[1990]
+
+The clock-gate enables behind late L1 and spill inputs no longer appear.
+The slices, however, are clocked late: the branch to their clock pins has 12
+buffers in a row (a repeater every 50 um from the centre to slice 0) and
+reached them at 519 ps at SS, while the top's registers, balanced to their
+own latest group, sit at 680 ps. With the slices' 349 ps of insertion the
+slices' registers come about 190 ps after the top's. Flat timing of the
+final databases (``make flat-timing`` with this top and slice-r3) reads the
+offsets at 183 to 253 ps at SS and 130 to 181 ps at FF, which also explains
+the hold misses on the lane writeback inputs into the slices and the lane
+output setup misses. Run top-r2 hid most of this because its top registers
+ended at 834 ps.
+
+Sign-off (``signoff run signoff/monza_grf.toml -j 6 --record``, with
+slice-r3's views): **SIGNOFF FAIL**. Figures in ``runs/signoff.csv``.
+
+============= ======================================================================
+check         result
+============= ======================================================================
+slack         setup -386 ps at SS (1,170 endpoints; slice 7's late flag into
+              ``sched_req_ready``), -140 ps at TT, -13 ps at FF; lane output setup
+              -271 ps at SS on 3,152 ports; hold -127 ps at SS and -141 ps at FF on
+              lane writeback inputs into the slices; reset removal -116 ps in
+              shift mode
+electrical    slew up to 1,072 ps on 253 pins at SS (limit 320)
+clocks        port skew 84 ps at SS on 48 writeback tap registers (limit 45);
+              clock-pin slew 138 ps at TT on 53 fill-bus flops (limit 60)
+routing       2,552 violations of the LEF's rules
+drc           485 markers in 10 rules that stock blocks keep (M4.AUX.3 138, M4.S.2
+              116, M4.S.1 114, V4.S.1-2-3 82, V5.S.1-2-3 18 and 5 more rules)
+lvs           124 shorts, VDD to VSS among them
+ir            VSS 2.7% against 1.5% in the rows along the slices' edges, VDD 1.7%
+              over slice 6 (second run, with the slices' current)
+structure     fails only because its pending row (the ten unread scheduler bits,
+              now listed) had nothing left to hold; the row is removed
+levels        the slice's own run (slice-r3) is open
+power         pass, 756.6 mW at TT with the workload, each slice at the 92.24 mW
+              of its own run (second run)
+others        lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl,
+              crossings, placement, grid, macros, parasitics, corners, sdc,
+              constrained, exceptions: pass
+============= ======================================================================
+
+The full run was made in the clone, where no run of the slice's own lay
+under ``build/signoff``, so it counted the slices at no power (18.6 mW for
+the whole block, the figure written to ``runs/signoff.csv``) and read IR
+without their current (VSS 2.5%, VDD passing). With slice-r3's run copied to
+``build/signoff/grf_slice``, ``signoff run signoff/monza_grf.toml --only
+power,ir,levels`` counted each slice at 92.24 mW (756.6 mW in all) and read
+VSS 2.7% and VDD 1.7% (over slice 6, 11.8 mV). The south strip's drop fell
+from 6.7% with the floorplan of commit 18a66e1. The VSS worst sits in the
+top row of the south strip (y = 5.94 um) and the first row of the north
+strip (y = 246.24 um): the follow-pin rails on the slices' edges got vias to
+the M5 straps only in the channels (154 against 1,138 on every other rail),
+so the cells in those rows draw their current along the rail. The VDD drop
+over the slices was not examined further.
+
+Own checks: flat timing FLAT-TIMING FAIL (SS setup -525 ps, the slices'
+worst; offsets above; FF hold -91.5 ps), level report LEVEL-REPORT PASS
+(block 415,838 cells, SLVT 17.0%; top registers 611 to 802 ps at SS, mean
+695), scan flush of the slice SCAN-FLUSH PASS (460 s) and of the whole block
+SCAN-FLUSH PASS (all 36 chains, 60,585 flops, 2,827 s in Icarus).
+
+The 165 scan flops that run top-r2's scan flush missed were never off their
+chains. A walk of chains 32 to 35 through every stage's database and the
+netlist of run top-r2 found all 6,577 of the top's scan flops. In the
+check's zero-delay simulation, a flop whose clock passes more tree buffers
+and balance pads than its chain neighbour's samples SI after the neighbour
+has switched, so the chain reads short. From the balance stage on the
+top's flops sit 16 to 27 buffers from the clock port. The check's cell
+models now give every flop output 10 ps (commit 1083674), and with that it
+passed on run top-r2's final databases (36 chains, 60,585 flops).
+
+
+top-t4
+------
+
+A trial of the two fixes that run top-r3 called for, from the floorplan to
+the clock balance stage (``make build/monza_grf/pnr/4_2_balance.odb
+SLICE_DATABASE=build/slice-r3/7_final.odb THREADS=4`` with the flow of
+commit 0036065), on slice-r3's views. Not routed.
+
+- The slice branch of the top's clock has a repeater every 150 um instead of
+  every 50, and where it still arrives later than the slices' insertion
+  ahead of the top's latest group, the top's groups are padded to it.
+- tapcell keeps one row clear along the slices' south and north edges.
+
+Against run top-r3 at the same stage (SS, global-route parasitics):
+
+==================== ================ ================
+figure               top-r3           top-t4
+==================== ================ ================
+slice clock pins     485 to 546 ps    409 to 499 ps
+top registers, mean  684 ps           818 ps
+slice offset         +150 to +211 ps  -61 to +29 ps
+WNS                  -331.1 ps        -215.0 ps
+TNS                  -428,103 ps      -116,505 ps
+hold                 -113.6 ps        -105.3 ps
+clock pads           147              399
+==================== ================ ================
+
+Four slices stay outside the 30 ps limit at SS (slices 0 to 3, -26 to -61
+ps), because the branch with long segments arrives 90 ps later at slices 4
+and 5 than at slice 0; at FF the offsets are -25 to +53 ps. In the trial
+floorplan the follow-pin rails next to the first rows beside the slices
+carry 1,138 (south) and 1,162 (north) vias to the M5 straps, where the
+edge rails of run top-r3 had 154. Its IR drop was not measured.
 
