@@ -89,6 +89,7 @@ set sram_tap_weight 0.5                ;# ps per um between a tree net and the b
 
 # TIMING REPAIR
 set setup_margin 0
+set max_wire_length 100                ;# um, see repair_nets
 set hold_margin 10                     ;# ps, for flat timing at the top
 set repair_tns 20                      ;# percent of failing endpoints worked on
 set repair_passes 100

@@ -14,7 +14,7 @@ save_stage 4_1_tree
 report_clocks 4_1_tree
 
 # TIMING REPAIR
-repair_design
+repair_nets
 repair_setup
 repair_hold
 global_connect

@@ -3,7 +3,7 @@ open_design [file join $out 2_global_place.odb]
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_nets
 repair_setup
 global_connect
 

@@ -16,14 +16,12 @@ report_stage 6_1_eco_before
 
 # REPAIR
 remove_fillers
-repair_design
+repair_nets
 repair_setup
 
 # Hold is repaired even where setup then fails. Without that the repair left
 # 310 endpoints (the lane writeback inputs and shift paths) at up to -56 ps.
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-set_dont_use $hold_cells
+repair_hold 1
 global_connect
 detailed_placement
 check_placement -verbose

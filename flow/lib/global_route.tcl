@@ -19,7 +19,7 @@ if {[catch {global_route -congestion_report_file $congestion -verbose} message]}
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED PARASITICS
-repair_design
+repair_nets
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -30,9 +30,7 @@ repair_setup
 # Hold is repaired even where setup then fails, as in the ECO round. Without
 # it the routed slice kept 185 endpoints at up to -52 ps (lane writeback
 # inputs and shift paths), which only a full re-route could then mend.
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-set_dont_use $hold_cells
+repair_hold 1
 global_connect
 global_route -start_incremental
 detailed_placement

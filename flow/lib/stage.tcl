@@ -64,10 +64,66 @@ proc repair_setup {} {
     if {[llength $enables]} { unset_path_exceptions -setup -to $enables }
 }
 
-proc repair_hold {} {
+# A level may cap the length of a signal wire between two drivers. In run
+# slice-r3 the lane writeback tag's input register sat 215 um north of its
+# port on one unbuffered wire, whose routed slew of 546 ps at SS was the worst
+# of the slice's 67 slew misses and cost its input path 174 ps of wire delay.
+proc repair_nets {} {
+    if {[info exists ::max_wire_length]} {
+        repair_design -max_wire_length $::max_wire_length
+    } else {
+        repair_design
+    }
+}
+
+proc repair_hold {{allow_setup_violations 0}} {
     unset_dont_use $::hold_cells
-    repair_timing -hold -hold_margin $::hold_margin
+    if {$allow_setup_violations} {
+        repair_timing -hold -hold_margin $::hold_margin -allow_setup_violations
+    } else {
+        repair_timing -hold -hold_margin $::hold_margin
+    }
     set_dont_use $::hold_cells
+    unbuffer_hold
+}
+
+# The hold repair puts delay cells on paths that already fail setup, even
+# without -allow_setup_violations, and even where every path through the cell
+# then has a large hold margin. In run slice-r3, 294 hold cells sat on failing
+# setup paths after global routing, with up to 224 ps of hold slack, and four
+# of them in a row made the worst path (-525 ps, a writeback's lookup into the
+# at-head flags; R4 carried two more). A hold cell on a failing setup path is
+# removed when every path through it keeps a hold slack above the margin plus
+# twice the cell's own delay at the fastest corner. The worst setup path goes
+# first, and the slacks are read again after each removal.
+proc unbuffer_hold {} {
+    set candidates {}
+    foreach cell [get_cells -quiet -filter "ref_name =~ HB*"] {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set setup [get_property $output slack_max]
+        if {[string is double -strict $setup] && $setup < 0} { lappend candidates [list $setup $cell] }
+    }
+    set removed 0
+    foreach item [lsort -real -index 0 $candidates] {
+        set cell [lindex $item 1]
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        set hold [get_property $output slack_min]
+        set setup [get_property $output slack_max]
+        set delay 0
+        foreach edge {rise fall} {
+            set from [get_property $input arrival_min_$edge]
+            set to [get_property $output arrival_min_$edge]
+            if {![string is double -strict $from] || ![string is double -strict $to]} { set delay inf; break }
+            set delay [expr {max($delay, $to - $from)}]
+        }
+        if {![string is double -strict $hold] || ![string is double -strict $setup] || $delay eq "inf"} continue
+        if {$setup < 0 && $hold > $::hold_margin + 2 * $delay} {
+            remove_buffers [list $cell]
+            incr removed
+        }
+    }
+    puts "unbuffer_hold: $removed of [llength $candidates] hold cells on failing setup paths removed"
 }
 
 proc sram_instances {} {

@@ -19,7 +19,7 @@ if {[catch {global_route -congestion_report_file $congestion -verbose} message]}
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED PARASITICS
-repair_design
+repair_nets
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
