@@ -2,7 +2,7 @@ Memory map: 256x128 against 256x32
 ==================================
 
 The memory release used by this block withdraws ``fakeram_256x128``. Each
-bank of a slice was one such macro. We split every bank by width into four
+bank of a slice was one such macro. Every bank is split by width into four
 ``fakeram7_256x32``, one for each lane of the slice, all on the same address.
 The read stays one cycle, because every fakeram shape has the same Liberty
 timing (typical view only), so the six-cycle read latency of the interface

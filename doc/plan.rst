@@ -304,18 +304,18 @@ writes and reaches R2 two cycles later, after which no ISSUE with a
 destination passes. The writebacks still to come are those of held tags, at
 most 32. In the worst case all of them target one bank, which then writes in
 seven of every eight cycles, so the buffer grows by at most 32 / 8 = 4 more
-entries, plus 2 while the newest writes age. That gives 8 + 4 + 2 = 14, and we
-take 16. The two spare entries cover two step-2 reads during one high-water
+entries, plus 2 while the newest writes age. That gives 8 + 4 + 2 = 14, and the
+buffer takes 16. The two spare entries cover two step-2 reads during one high-water
 episode. A longer run of step-2 reads, each needing a younger writeback to a
 register that an older read has not yet read, can fill the buffer, and the
-lost writeback is then reported as OVERFLOW. We list this as a known limit.
+lost writeback is then reported as OVERFLOW. This is listed as a known limit.
 
 *Power grid of the top.* The 128 SRAMs draw about 4.6 mW each (3.1 mW from
 Liberty and 1.5 mW for the requirement's 3 mW per 64 bits at full read rate),
 0.59 W in all, about 4 W/mm2 over the slices. A measured ASAP7 grid gave 1.3%
 drop at 1.6 W/mm2 with each rail's bumps 50 um apart. Drop grows with power
 density and with the square of the pitch, so 1.5% at 4.1 W/mm2 needs a pitch
-of 50 x sqrt((1.5 / 1.3) x (1.6 / 4.1)) = 33.5 um. We place each rail's bumps
-on M9 about 33.5 um apart and give the sign-off the bump centres as power
+of 50 x sqrt((1.5 / 1.3) x (1.6 / 4.1)) = 33.5 um. Each rail's bumps are placed
+on M9 about 33.5 um apart, and the sign-off gets the bump centres as power
 sources. The strap widths are set from the
 first measured IR run.

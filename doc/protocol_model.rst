@@ -203,8 +203,8 @@ included.
 ``make model`` fails on a failed property, an unhit cover, a deadlock, or a
 run past its 300 s time-out.
 
-To check that the properties can fail, we broke one rule at a time and ran
-the model again. Each of these was caught: a victim chosen without looking at
+To check that the properties can fail, one rule at a time was broken and
+the model run again. Each of these was caught: a victim chosen without looking at
 the outstanding counts, a release before the counts reach zero, replay mode
 not entered, the high-water hold removed, the WAKE fit test without the
 warp's resident blocks, a spill or fill that swaps beats, a read that passes
