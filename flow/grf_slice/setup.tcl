@@ -106,7 +106,9 @@ set clock_layers M4-M6
 # layer the route took 30 minutes and the repairs after it never ended (run
 # slice-r2). With 0.15 on the vertical M3 and M5 the same tree routed in 76 s.
 set layer_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.25}
-set route_iterations 64
+# The detailed router's last pass. With 64 the end of a run could not be
+# foreseen; six passes left 23 markers (run slice-r4).
+set route_iterations 5
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
 # PATH GROUPS

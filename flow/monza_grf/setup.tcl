@@ -185,7 +185,8 @@ set clock_layers M4-M7
 # to its last track, and the detailed route then left 64,100 violations after
 # its first pass (run top-r0). The slice's 0.25 leaves room for pin access.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-set route_iterations 64
+# The detailed router's last pass; four passes left 72 markers (run top-r4).
+set route_iterations 3
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R}
 set hold_margin 10
 set setup_margin 0
