@@ -96,31 +96,31 @@ Findings on the plan
      - The top had no rows for the 4,224 lane port buffers.
      - A 5.4 um south strip under the slices.
      - top placement, run top-c3: 4,224 port buffers in the south strip,
-       each within 1 um of its pin in x; routed top, run top-r3 (87 router
-       markers left in the south strip after three passes)
-     - routed; the top's sign-off fails elsewhere (run top-r3)
+       each within 1 um of its pin in x; routed top, run top-r4 (72 router
+       markers left in the whole top after four passes)
+     - routed; the top's sign-off is open elsewhere (run top-r4)
    * - DR-10
      - serious
      - Lane budgets left the top 30 ps, less than its port buffer and OCV.
      - Slice lane budgets 700 ps outside and 182 inside; the top's tree
        reaches each slice early by its insertion delay.
      - top sign-off port items and ``make flat-timing`` on the routed top
-       (run top-r3 with slice-r3); clock balance of run top-t4
-     - fail: in run top-r3 the slices are clocked 183 to 253 ps after the
-       top's registers at SS (limit 30 ps), because the branch to their pins
-       had 12 buffers; lane output setup -271 ps at SS. The trial top-t4
-       (longer branch segments, top padded to the slices) has -61 to +29 ps
-       at the balance stage and was not routed
+       (run top-r4 with slice-r4)
+     - fail: with the branch's repeaters every 150 um and the top padded to
+       the slices (commit 0036065), the slices are clocked +4 to +82 ps
+       (SS) and +34 to +98 ps (FF) after the top's registers (limit 30 ps),
+       against 183 to 253 ps in run top-r3; lane output setup -17 ps (was
+       -271), hold -95 ps at FF on lane writeback inputs (was -141)
    * - DR-11
      - serious
      - 128 SRAMs give about 0.6 W, near 4 W/mm2, about 3% drop at the top.
      - Bank clocks gated by access, 0.5% slice and 1.5% top, bumps about
        33.5 um apart per rail (plan, Budgets).
      - slice and top sign-off ir with bumps as sources
-     - slice pass, 0.37% against 0.5% (run slice-r3); top fail, VSS 2.7%
-       in the rows along the slices' edges, whose rails had vias only in
-       the channels, and VDD 1.7% over slice 6 (run top-r3); one row is kept
-       clear along the edges since commit 0036065, not yet measured
+     - slice pass, 0.29% against 0.5% (run slice-r4); top fail, VDD 1.69%
+       over slice 6 and VSS 1.64% over slice 3 against 1.5% (run top-r4);
+       with one row clear along the slices' edges the edge rows (VSS 2.7%
+       in run top-r3) no longer carry the worst drop
    * - DR-12
      - minor
      - The north band could not hold the spill FIFO, fill buffer, request
@@ -139,9 +139,10 @@ Findings on the plan
      - slice timing, run slice-r1: SRAMs 56 ps ahead of the registers at SS;
        R4 -402 ps and R5 -123 ps extracted. Head data held in registers per
        bank (commit de99a02), run slice-r2
-     - open: the head-data path is gone (run slice-r3: R4 -256 ps on the
-       arbitration into the SRAM address, R5 +108 ps), but the slice fails
-       by -525 ps on a new writeback's path into the at-head flags
+     - open: R4 -123 ps on the arbitration into the SRAM address, R5
+       +140 ps (run slice-r4); the slice fails by -356 ps on the head-data
+       select into ``first_data``, which carries hold cells for a short path
+       behind late gated clocks
    * - DR-14
      - minor
      - The kit's SRAM model ORs writes, so a register written twice reads
@@ -204,8 +205,9 @@ block.
      - top sign-off power and ir
      - pass for the case: the top's power check counts each slice at the
        power of its own run (run top-r2 with slice-r1, 90.01 mW; run top-r3
-       with slice-r3, 92.24 mW, once that run lay where the top's run looks
-       for it); the top's ir fails for another cause (DR-11)
+       with slice-r3, 92.24 mW; run top-r4 with slice-r4, 92.76 mW, once
+       that run lay where the top's run looks for it); the top's ir fails
+       for another cause (DR-11)
    * - SR-6
      - A late collector waited forever behind a stream of conflict-free
        reads.
