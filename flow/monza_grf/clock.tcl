@@ -180,11 +180,32 @@ puts [format "clock: %d trunk nets under the leaves and gates" [llength $tap_net
 # Only the listed nets get a tree. The trunk stays as built, and each gate's
 # net gets a tree of its own. The names go as plain text, because the tree
 # builder does not read the braces of a Tcl list around escaped brackets.
+# The tree builder moves, and copies, a clock gate whose sinks lie far apart,
+# and the copy's net, not being listed, would get no tree (trial top-t7: a
+# spill-bus gate's copy drove 255 flops on one net). It leaves a fixed gate
+# alone, so the gates are held FIRM while it runs and freed after.
+set held_gates {}
+foreach iterm $gate_pins {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held_gates $inst
+    }
+}
 clock_tree_synthesis \
     -clk_nets [join $tap_nets " "] \
     -root_buf $cts_root_buffer \
     -buf_list $cts_buffers \
     -sink_clustering_enable
+foreach inst $held_gates { $inst setPlacementStatus PLACED }
+set copies 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match clone_* [$inst getName]]} { incr copies }
+}
+if {$copies != 0} {
+    puts "GRF-0905 the tree builder copied $copies clock gates"
+    exit 1
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
