@@ -10,11 +10,12 @@ LEVELS := grf_slice monza_grf
 -include model/models.mk
 -include scripts/checks.mk
 
-.PHONY: help ci signoff clean ci-steps
+.PHONY: help ci signoff release clean ci-steps
 
 help:
 	@echo "make ci          checks run on every landing"
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
+	@echo "make release     the sign-off command's release bars on each level, after make signoff"
 	@echo "make model       protocol models (rumur)"
 
 clean:
@@ -74,3 +75,18 @@ signoff:
 	step own-checks $(MAKE) --no-print-directory own-checks; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "signoff: every level SIGNOFF PASS, own checks pass"
+
+# RELEASE
+# The sign-off command's release bars, on the databases and views that make
+# signoff built, one level after the other; any open item fails a level.
+# Each level's verdict is the last line of its log.
+release:
+	@mkdir -p build/release
+	@failed=""; \
+	for level in $(LEVELS); do \
+		echo "release: $$level"; \
+		signoff run signoff/$$level.toml --release -j $(SIGNOFF_THREADS) --out build/release/$$level \
+			> build/release/$$level.log 2>&1 || failed="$$failed $$level"; \
+		tail -1 build/release/$$level.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release: not released:$$failed"; exit 1; fi

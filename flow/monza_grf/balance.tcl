@@ -165,15 +165,24 @@ proc group_means {groups arrivals} {
 }
 
 # PADS
-# Pads stand in a chain in front of the head's input pin, beside the head.
+# Pads stand in a chain in front of the head's input pin, spread evenly along
+# the line from the net's driver to the head. Stacked beside the head, the
+# pads of the sixteen residency gates, which share one trunk net, made a
+# knot of about 200 clock nets in a few routing cells, and the global
+# route's repair stopped with GRT-0232 (trial top-t8).
 proc add_pads {name count} {
     set iterm [dict get $::groups $name head]
     set net [$iterm getNet]
     lassign [[$iterm getInst] getLocation] x y
+    set driver [driver_of $net]
+    if {$driver ne ""} { lassign [$driver getLocation] x0 y0 } else { lassign [list $x $y] x0 y0 }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     $iterm disconnect
     for {set index 0} {$index < $count} {incr index} {
-        set net [clock_buffer clock_pad_[incr ::pad_count] $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $::pad_buffer]
+        set share [expr {($index + 1.0) / ($count + 1.0)}]
+        set px [expr {($x0 + ($x - $x0) * $share) / double($dbu)}]
+        set py [expr {($y0 + ($y - $y0) * $share) / double($dbu)}]
+        set net [clock_buffer clock_pad_[incr ::pad_count] $net $px $py $::pad_buffer]
     }
     $iterm connect $net
     dict set ::groups $name pads [expr {[dict get $::groups $name pads] + $count}]
