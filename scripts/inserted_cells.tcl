@@ -44,7 +44,7 @@ set kinds {
     port_buffers {!$kept && [regexp {^((input|output)\d+|input_buffer_\w+|scan_(in|out)_buffer_\d+)$} $name] && [string match BUF* $cell]}
     placement_repair {!$kept && [regexp {^place\d+$} $name] && [string match BUF* $cell]}
     design_repair {!$kept && [regexp {^(wire|max_length|load_slew|fanout|max_cap)\d+$} $name] && [string match BUF* $cell]}
-    timing_repair {!$kept && [regexp {^(rebuffer|split|clone)\d+$} $name] && $class eq "CORE"}
+    timing_repair {!$kept && [regexp {^(rebuffer|split|clone)\d*$} $name] && $class eq "CORE"}
     hold_cells {!$kept && [regexp {^hold\d+$} $name] && [regexp {^(HB|BUF)} $cell]}
     clock_buffers {!$kept && [regexp {^(clkbuf_|clkload\d|delaybuf_|sram_clock_buffer_\d|clock_[a-z])} $name] && [regexp {^(BUF|INV|CKINV)} $cell]}
     clock_gate_copies {!$kept && [string match ICG* $cell]}
