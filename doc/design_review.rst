@@ -246,19 +246,22 @@ or test that covers it and its result.
      - One gate per lane for each such group (172 gates instead of 42), a
        written spread target of 60 ps at SS that every clock report checks
        (GRF-0504), and the tree without the builder's wide-wire rule.
-     - run slice-r5, clock reports and sign-off
-     - spread 68 ps at the tree, 77 ps routed and 92 ps after the ECO
-       stage's new route (target missed); clock-pin slew passes; WNS -356
-       to -111 ps (-90 ps after the ECO stage)
+     - runs slice-r5 and rel1, clock reports and sign-off; trial slice-t9
+     - spread 60 ps at the tree, 73 ps at global route and 104 ps routed in
+       rel1 (target missed); clock-pin slew passes; signed-off WNS -356 ps
+       (slice-r4), -110 ps (slice-r5 with ECO), -83.2 ps (rel1); lane gates
+       moved onto the register tree met the spread at global route but lost
+       56 ps of WNS (slice-t9, not taken)
    * - FP-02
      - Cells inserted after synthesis were not counted by kind; the hold
        repair took only its largest hold cell (4,054 HB4 in the slice).
      - ``make inserted-cells`` sorts every cell of a final database into
        one kind and fails on a cell of none; hold cells on failing setup
        paths are swapped for the smallest that keeps hold.
-     - slice-r4, top-r4 and slice-r5 run records
+     - slice-r4, top-r4, slice-r5 and rel1 run records
      - counted (tables in the run records); the hold cells did not
-       disappear: 3,500 of slice-r5's 4,054 end at scan inputs
+       disappear: 3,500 of slice-r5's 4,054 end at scan inputs, and rel1
+       has 4,153
    * - FP-03
      - The early SRAM clock cost R4 (-123 ps) what R5 (+140 ps) did not
        need.
@@ -266,27 +269,33 @@ or test that covers it and its result.
        inputs' hold at FF, and set to 20 ps for the next run (plan,
        Budgets).
      - slice-r5 (advance 60 ps): R4 -73 ps, R5 +247 ps, SRAM input hold at
-       FF +35 ps (write data) to +123 ps
-     - derived; not yet run at 20 ps
+       FF +35 ps (write data) to +123 ps; rel1 at 20 ps
+     - rel1 at 20 ps: SRAM input setup at SS -40.3 ps (address, 61 of 128
+       pins), -16.0 ps (write enable), +5.7 ps (write data); hold at FF
+       +51.1 ps (address), +13.6 ps (write data); R4 better by 33 ps,
+       still a miss
    * - FP-04
      - Slice slew 416 ps, 23 routing violations (12 at the SRAMs' lowest
        read-data pin), one short, no repair after routing.
      - 144 nm between stacked SRAMs, eight router passes, and an ECO stage
        (repair on extracted parasitics, hold cells trimmed, route again)
        that ``make`` runs.
-     - slice-r5 sign-off, with and without the ECO stage
-     - routing and LVS pass (0 violations, no short); slew passes after
-       the ECO stage, which reopened a port skew of 46.9 ps (limit 45.5)
+     - slice-r5 sign-off, with and without the ECO stage; rel1
+     - routing, LVS and slew pass in slice-r5 with ECO and in rel1; port
+       skew 46.9 ps (slice-r5) and 49.2 ps (rel1) against 45.5
    * - FP-05
      - The top's balance estimated the slices at -61 to +29 ps of the top's
        registers, and the routed tree put them at +4 to +82 ps (SS).
      - The balance stage routes the clock nets alone, extracts them and
        pads each slice's leaf on those wires; the slice's insertion is its
        registers' mean on the extracted slice.
-     - trial top-t5 on top-r4's database; trial top-t7
+     - trial top-t5 on top-r4's database; trials top-t7, top-t8; rel1
      - -8.6 to -3.0 ps at SS and +6.5 to +11.4 ps at FF on the routed clock
-       nets (top-t5); not yet routed with the signal nets; top-t7 stopped
-       at the tree on a clock gate copied by the tree builder
+       nets (top-t5); in rel1 the slices land -0.7 to +4.2 ps (SS) and +33
+       ps (FF) from the top's registers, but the first spill-bus and
+       fill-bus stages come out 100 to 150 ps early once their clock nets
+       are routed; the gate copy (top-t7) and the pads' knot (top-t8) are
+       fixed; not yet routed with the signal nets
    * - FP-06
      - The top's single third reset stage reached slice 0 over 584 ps of
        wire (-237 ps), and reset removal in shift mode was -109 ps.
@@ -297,7 +306,7 @@ or test that covers it and its result.
      - bench case "reads dispatched while the block enters reset"; reset-x
        copy check (GRF-0503); trial top-t7
      - function passes; each slice's stage placed at its pin (top-t7);
-       timing not yet measured, since no top got past the tree
+       timing not yet measured, since no top of this RTL was routed
    * - FP-07
      - Top IR drop 1.69% (VDD) and 1.64% (VSS) against 1.5%.
      - By layer, half of the drop lay in the slices' M6 pins on the way to
@@ -319,8 +328,9 @@ or test that covers it and its result.
        slice-r4's (``macros`` failed).
      - ``make`` builds the top's views from the same build's slice, and
        each run record names both commits.
-     - next routed top
-     - open: no top has been routed on slice-r5
+     - rel1
+     - open: rel1 built the top's views from the same build's slice, but
+       its top was stopped in global routing
    * - FP-10
      - A run of step-2 reads within one high-water episode filled the
        write buffer, and a writeback was lost under legal traffic.
