@@ -5,9 +5,12 @@ Monza-GRF is handed over as one hard block, ``monza_grf``, 837.576 x
 289.980 um, with eight copies of the hardened slice ``grf_slice`` (90.720 x
 240.300 um) in one row along its south edge. It is placed once per GPU
 sub-core. The behaviour at the ports is in the interface specification.
-Neither level is signed off: run slice-r4 reads SIGNOFF OPEN and run top-r4
-SIGNOFF FAIL (see the run records), so every figure below is that of the best
-routed databases, not of a signed-off block.
+Neither level is signed off. The slice of run rel1 reads SIGNOFF OPEN with
+its record (setup, hold and port skew open) and SIGNOFF FAIL under the
+release bars; the last routed top, run top-r4, reads SIGNOFF FAIL (see the
+run records). Every figure below is that of the best routed databases, not
+of a signed-off block: the slice's from rel1 where marked, the block's from
+top-r4 with slice-r4 inside.
 
 
 Hand-off views
@@ -53,9 +56,13 @@ driving cell.
      - ``manifest.txt``
      - commit of the checkout, clock insertion of each view, checksums
 
-The views described here were written from the final databases of run
-slice-r4 (commit 7cce9dd) and run top-r4 (commit 14bf9b4, placed and routed
-on slice-r3's views), with the view script of this commit. The top's Liberty
+The slice's views were written by ``make handoff-grf_slice`` from the final
+database of run rel1 (the slice built at commit a991426, the views in a
+checkout of commit 62a58f3, whose flow differs only in the top's clock
+balance). The block's views were written from run top-r4 (commit 14bf9b4,
+placed and routed on slice-r3's views) with slice-r4's views inside, since
+the top of rel1 was not routed. The block's views therefore do not contain
+the slice of rel1, and the two sets must not be mixed. The top's Liberty
 takes the slice from the slice's hand-off Liberty, so it describes the whole
 block, slices included. Its LEF blocks M1 to M6 over every slice, since it is
 written from the slices' abstracts.
@@ -83,7 +90,9 @@ the top's hand-off netlist with its SPEF, and the block's under a chip-side
 wrapper (``tests/cases/handoff/monza_grf_wrapper.v``) with two registers on
 the scheduler channel. Each Liberty corner is read, its pins are compared
 with the LEF, and a path through the block must arrive later at SS than at TT
-and at TT than at FF. Result on the views above:
+and at TT than at FF. Result on the r4 views (the slice views of rel1 have
+not been load-checked, since the check reads them under the top's hand-off
+netlist, which rel1 did not make):
 
 .. list-table::
    :header-rows: 1
@@ -119,17 +128,20 @@ derates:
    :header-rows: 1
 
    * - corner
-     - block, rising edge (ps)
-     - slice alone, rising edge (ps)
+     - block, rising edge (ps), top-r4
+     - slice alone, rising edge (ps), rel1
    * - SS
      - 719.7 to 989.7
-     - 292.9 to 470.0
+     - 263.4 to 402.6
    * - TT
      - 546.1 to 793.2
-     - 224.1 to 373.4
+     - 201.3 to 323.3
    * - FF
      - 444.1 to 679.9
-     - 184.6 to 319.7
+     - 165.4 to 276.5
+
+The mean arrival at the slice's registers, which the top's clock balance
+aims at, is 335.5 ps (SS), 260.7 ps (TT) and 217.2 ps (FF) in rel1.
 
 The top gives each slice its clock early, by about the slice's own insertion,
 so that slice and top registers see the edge together. At SS with 5%
