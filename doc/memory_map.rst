@@ -70,8 +70,9 @@ Placement
 
 Each slice holds its 16 macros in four columns, one per lane, with banks 0 to
 3 from the south. Columns 0 and 2 are mirrored (MY) so that every column's
-pins face its channel. Positions are the lower left corner of each macro's
-footprint in the slice, in um.
+pins face its channel. Stacked macros stand 0.144 um apart, so that the
+lowest read-data pin keeps its spacing to the macro below. Positions are the
+lower left corner of each macro's footprint in the slice, in um.
 
 .. list-table::
    :header-rows: 1
@@ -111,73 +112,73 @@ footprint in the slice, in um.
      - ``g_bank[1].u_bank.g_lane[0].u_sram.u_ram``
      - MY
      - 0.540
-     - 87.936
+     - 88.080
    * - 1
      - 1
      - ``g_bank[1].u_bank.g_lane[1].u_sram.u_ram``
      - R0
      - 37.000
-     - 87.936
+     - 88.080
    * - 1
      - 2
      - ``g_bank[1].u_bank.g_lane[2].u_sram.u_ram``
      - MY
      - 45.360
-     - 87.936
+     - 88.080
    * - 1
      - 3
      - ``g_bank[1].u_bank.g_lane[3].u_sram.u_ram``
      - R0
      - 81.820
-     - 87.936
+     - 88.080
    * - 2
      - 0
      - ``g_bank[2].u_bank.g_lane[0].u_sram.u_ram``
      - MY
      - 0.540
-     - 129.936
+     - 130.224
    * - 2
      - 1
      - ``g_bank[2].u_bank.g_lane[1].u_sram.u_ram``
      - R0
      - 37.000
-     - 129.936
+     - 130.224
    * - 2
      - 2
      - ``g_bank[2].u_bank.g_lane[2].u_sram.u_ram``
      - MY
      - 45.360
-     - 129.936
+     - 130.224
    * - 2
      - 3
      - ``g_bank[2].u_bank.g_lane[3].u_sram.u_ram``
      - R0
      - 81.820
-     - 129.936
+     - 130.224
    * - 3
      - 0
      - ``g_bank[3].u_bank.g_lane[0].u_sram.u_ram``
      - MY
      - 0.540
-     - 171.936
+     - 172.368
    * - 3
      - 1
      - ``g_bank[3].u_bank.g_lane[1].u_sram.u_ram``
      - R0
      - 37.000
-     - 171.936
+     - 172.368
    * - 3
      - 2
      - ``g_bank[3].u_bank.g_lane[2].u_sram.u_ram``
      - MY
      - 45.360
-     - 171.936
+     - 172.368
    * - 3
      - 3
      - ``g_bank[3].u_bank.g_lane[3].u_sram.u_ram``
      - R0
      - 81.820
-     - 171.936
+     - 172.368
 
 The eight slices stand unrotated in one row along the south edge of the
 block, at a pitch of 101.52 um. Positions are in the block, in um.
@@ -238,6 +239,7 @@ master, outline, name, orientation and position of every macro, and in the
 top's final database the name, orientation and position of every slice. The
 block's count is the slices found times the macros found in a slice, against
 the 128 of the shapes table. Any macro without a row, a row without a macro or
-a difference of more than 0.5 nm fails the check. Run slice-r4 and run top-r4
-match every row.
+a difference of more than 0.5 nm fails the check. Run rel1's slice and its
+top (at the clock balance stage) match every row. With the table of the
+earlier, gapless stack the check failed on the 12 macros of banks 1 to 3.
 
