@@ -239,7 +239,11 @@ ended with R4 at -73 ps, the write data into the SRAMs at -2 ps and R5 at
 and 79 ps (address) of hold at FF. The SRAM clock moves about 0.6 ps at FF for
 each ps at SS, so the lead is now 20 ps. That spends 24 ps of the write
 data's hold at FF and gives R4, the write data and the write enable 40 ps.
-The register tree is built to a spread of 60 ps at SS (latest less earliest
+Run rel1, the first at 20 ps, measured R4 (address) at -40 ps, the write
+enable at -16 ps and the write data at +6 ps at SS, with 51 ps (address)
+and 14 ps (write data) of hold at FF. The 20 ps lead thus gained 33 ps on
+R4 and spent 21 ps of the write data's hold, as derived, and R4 still
+misses. The register tree is built to a spread of 60 ps at SS (latest less earliest
 register), which every clock report of the flow checks. Clock gates (ICG cells behind
 ``grf_clock_gate``, test enable from ``scan_en``) sit on each bank's SRAM
 clocks, each collector, the spill FIFO, the write buffer, the fill buffer and
