@@ -244,7 +244,10 @@ enable at -16 ps and the write data at +6 ps at SS, with 51 ps (address)
 and 14 ps (write data) of hold at FF. The 20 ps lead thus gained 33 ps on
 R4 and spent 21 ps of the write data's hold, as derived, and R4 still
 misses. The register tree is built to a spread of 60 ps at SS (latest less earliest
-register), which every clock report of the flow checks. Clock gates (ICG cells behind
+register), which every clock report of the flow checks. Run rel1 met it at
+the tree (60 ps) and missed it at global route (73 ps) and routed (104 ps),
+since the clock nets are routed among the signal nets without a wider rule.
+Clock gates (ICG cells behind
 ``grf_clock_gate``, test enable from ``scan_en``) sit on each bank's SRAM
 clocks, each collector, the spill FIFO, the write buffer, the fill buffer and
 the residency table's rows.
