@@ -246,12 +246,15 @@ or test that covers it and its result.
      - One gate per lane for each such group (172 gates instead of 42), a
        written spread target of 60 ps at SS that every clock report checks
        (GRF-0504), and the tree without the builder's wide-wire rule.
-     - runs slice-r5 and rel1, clock reports and sign-off; trial slice-t9
+     - runs slice-r5 and rel1, clock reports and sign-off; trials slice-t9
+       and slice-t10
      - spread 60 ps at the tree, 73 ps at global route and 104 ps routed in
        rel1 (target missed); clock-pin slew passes; signed-off WNS -356 ps
        (slice-r4), -110 ps (slice-r5 with ECO), -83.2 ps (rel1); lane gates
        moved onto the register tree met the spread at global route but lost
-       56 ps of WNS (slice-t9, not taken)
+       56 ps of WNS (slice-t9, not taken); double spacing on the 40 trunk
+       nets gave 62 ps routed against 84 ps, with no timing gain in one
+       trial (slice-t10, not taken)
    * - FP-02
      - Cells inserted after synthesis were not counted by kind; the hold
        repair took only its largest hold cell (4,054 HB4 in the slice).
