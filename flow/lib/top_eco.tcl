@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] hold.tcl]
 set ::clock_tree_built 1
 open_design [file join $out 6_route.odb]
 set block [ord::get_db_block]
+separate_net_names
 
 # PARASITICS
 # The repair works on the routed wires, extracted as the sign-off extracts
