@@ -1,3 +1,12 @@
+# TOP ECO STAGE (off by default, TOP_ECO=0)
+# Tried on top-r4's routed database only. Its repair stopped at its first
+# move every time: with the incremental global route open, RSZ-0074 (trees
+# built from the database's guides); without it, signal 11 in the global
+# router's callback (addDirtyNet from swapMaster), with or without the
+# placement estimate, with every guide cleared and with the routing layers
+# set after the repair. The slice's ECO stage, which routes the whole slice
+# again, does not meet this. The top is therefore finished from its routed
+# database.
 source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] hold.tcl]
 set ::clock_tree_built 1
@@ -29,13 +38,30 @@ set cells_before {}
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
+# The repair reads the extracted wires. It must not see a global route: on
+# top-r4's routed top, with the incremental route open, it built its trees
+# from the database's guides and stopped (RSZ-0074) even with the placement
+# estimate as the source for the nets that it changes. So the nets that it
+# changes are found afterwards, by comparing every cell with its state before.
+# The changed nets get new guides below, so every guide is cleared here.
+foreach net [$block getNets] { $net clearGuides }
+# Without any estimate in the session the repair crashed (signal 11) at its
+# first move, so the placement estimate is made first, as the source for the
+# nets that the repair changes, and the extracted wires are read over it.
+estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -corner $corner $spef
 }
-global_route -start_incremental
-set ::repair_iterations 30
-repair_setup
+# The setup repair sizes and swaps cells but neither inserts nor removes a
+# buffer: both moves build their trees from the global route, which they
+# cannot follow on a routed database (RSZ-0074, and a crash in the removal's
+# slew estimate, on top-r4's routed top).
+set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+set enables [get_pins -quiet -of_objects $gates -filter "direction == input && name == ENA"]
+if {[llength $enables]} { set_false_path -setup -to $enables }
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_passes $repair_passes \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_iterations 30
+if {[llength $enables]} { unset_path_exceptions -setup -to $enables }
 repair_hold 1
 trim_hold
 global_connect
@@ -86,7 +112,23 @@ dict for {name net} $changed {
     }
 }
 puts "eco: $new_cells cells inserted, $resized resized, $moved moved; [dict size $changed] nets changed, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file [file join $reports 6_1_eco_congestion.rpt]
+
+# Only the changed nets are routed, globally and then in detail, as the
+# balance stage routes the clock nets: the global route takes the nets that
+# are added to it, and the detailed route routes every net that has guides,
+# so every other net loses its guides and keeps its wires.
+foreach net [$block getNets] {
+    if {![dict exists $changed [$net getName]]} { $net clearGuides }
+}
+# The routing layers are set only now: set before the repair, they left the
+# global router's callback on the database, and the repair's first resize
+# crashed in it (signal 11 in addDirtyNet, on top-r4's routed top).
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+dict for {name net} $changed { grt::add_net_to_route $net }
+global_route -congestion_report_file [file join $reports 6_1_eco_congestion.rpt]
 
 # DETAILED ROUTE
 set fill_masters {}
