@@ -85,17 +85,6 @@ proc detailed_route_clock {} {
     puts "clock route: [dict size $clock] nets, [detailed_route_num_drvs] violations"
 }
 
-proc remove_empty_pad_nets {} {
-    set removed 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[string match clock_pad_* [$net getName]] && ![llength [$net getITerms]]} {
-            odb::dbNet_destroy $net
-            incr removed
-        }
-    }
-    return $removed
-}
-
 # The global router keeps every net that it was given, so a pad that a
 # round takes out leaves its net behind, empty, until the rounds end.
 set keep_pad_nets 1
@@ -130,36 +119,18 @@ set lines [balance_pads {} {
     estimate_parasitics -global_routing
 }]
 
+set removed 0
+foreach net [$block getNets] {
+    if {[string match clock_pad_* [$net getName]] && ![llength [$net getITerms]]} {
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+puts "balance: $removed empty pad nets removed"
 
 detailed_route_clock
 extract_clock
 lappend lines "clock nets routed and extracted"
-
-# CORRECTION ON THE ROUTED CLOCK
-# The global route's estimate of the clock nets and their extracted wires
-# disagree by group: in rel1 the first spill-bus and fill-bus stages, whose
-# registers lie over 290 to 380 um, came out 100 to 150 ps earlier once
-# routed than the rounds had estimated, and 100 ps ahead of the leaves. One
-# round on the extracted clock sets each group's pads by the pad delay that
-# the rounds measured, with no pad held back. Every clock wire is then
-# removed and the clock nets are routed again, globally and in detail, from
-# scratch: routing only the changed nets again over the routed ones stopped
-# with DRT-0206 on a new pad's input net (run top-t5).
-lappend lines {*}[lmap line [balance_pads {} {
-    assign_clock_rule
-    detailed_placement
-    set wires 0
-    foreach net [clock_nets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr wires }
-    }
-    puts "correction: $wires clock wires removed"
-    global_route_clock
-    detailed_route_clock
-    extract_clock
-} 1 0] {string cat "correction on the extracted clock, " $line}]
-lappend lines "clock nets routed again and extracted"
-puts "balance: [remove_empty_pad_nets] empty pad nets removed"
 report_tree [file join $reports 4_2_balance_tree.rpt] $before $lines
 global_connect
 

@@ -206,32 +206,6 @@ if {$copies != 0} {
     puts "GRF-0905 the tree builder copied $copies clock gates"
     exit 1
 }
-
-# GATES AT THEIR TREES
-# A held gate stays where the placer put it, beside its enable logic, while
-# the tree builder roots the gate's tree in the middle of its registers. In
-# rel1 every gate drove 70 to 235 um of wire to its tree's first buffer on
-# its own weak output: the first spill-bus gate's 235 um gave a slew of
-# 147 ps at FF, and once routed the first spill-bus and fill-bus stages (235
-# and 193 um) came out 100 to 150 ps away from the estimate that the balance
-# had used. Each gate now stands beside the first buffer of its tree, so that
-# the trunk's buffers and pads, and the enable's repair buffers, cover that
-# distance. The legalization at the end of the stage finds each its site.
-set moved_gates 0
-foreach iterm $gate_pins {
-    set inst [$iterm getInst]
-    set gated [[$inst findITerm GCLK] getNet]
-    set loads {}
-    foreach load [$gated getITerms] {
-        if {[$load isInputSignal]} { lappend loads [$load getInst] }
-    }
-    if {[llength $loads] != 1 || [[[lindex $loads 0] getMaster] isSequential]} continue
-    lassign [[lindex $loads 0] getLocation] x y
-    $inst setLocation [expr {max(0, $x - [[$inst getMaster] getWidth])}] $y
-    incr moved_gates
-}
-puts "clock: $moved_gates clock gates moved beside their trees' first buffers"
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
