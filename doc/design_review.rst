@@ -292,13 +292,19 @@ or test that covers it and its result.
      - The balance stage routes the clock nets alone, extracts them and
        pads each slice's leaf on those wires; the slice's insertion is its
        registers' mean on the extracted slice.
-     - trial top-t5 on top-r4's database; trials top-t7, top-t8; rel1
+     - trial top-t5 on top-r4's database; trials top-t7, top-t8, top-t9;
+       rel1, top-r5
      - -8.6 to -3.0 ps at SS and +6.5 to +11.4 ps at FF on the routed clock
        nets (top-t5); in rel1 the slices land -0.7 to +4.2 ps (SS) and +33
        ps (FF) from the top's registers, but the first spill-bus and
        fill-bus stages come out 100 to 150 ps early once their clock nets
        are routed; the gate copy (top-t7) and the pads' knot (top-t8) are
-       fixed; not yet routed with the signal nets
+       fixed. In top-t9 a round on the extracted clock brought every group
+       within 683 to 708 ps (SS) and the slices within -19.5 to +22.1 ps,
+       but its gates, moved beside their trees, knotted the sixteen
+       residency gates in one routing cell and the global route's repair
+       stopped (GRT-0232); taken back out. The global route now times on
+       the extracted clock (top-t9, top-r5). Open
    * - FP-06
      - The top's single third reset stage reached slice 0 over 584 ps of
        wire (-237 ps), and reset removal in shift mode was -109 ps.
@@ -323,17 +329,21 @@ or test that covers it and its result.
        violations, 4 DRC markers and 7 shorts in the north strip.
      - Signal wires capped at 100 um; an ECO stage with incremental routing
        was tried.
-     - trial top-t6
+     - trial top-t6; run top-r5; trials top-t9, top-t10
      - open: the incremental route did not converge (top-t6); the north
-       strip was not placed again by data flow
+       strip was not placed again by data flow. The global route of
+       top-r5 ended without overflow, but the top has not been routed in
+       detail since top-r4; an ECO stage on the routed top stopped at the
+       repair's first move in six variants (top-t9)
    * - FP-09
      - The top was placed on slice-r3's abstract and signed off with
        slice-r4's (``macros`` failed).
      - ``make`` builds the top's views from the same build's slice, and
        each run record names both commits.
-     - rel1
-     - open: rel1 built the top's views from the same build's slice, but
-       its top was stopped in global routing
+     - rel1, top-r5
+     - open: rel1 built the top's views from the same build's slice; its
+       top reached the detailed route in run top-r5 (same build), which was
+       stopped when it met the clock nets both routed and guided
    * - FP-10
      - A run of step-2 reads within one high-water episode filled the
        write buffer, and a writeback was lost under legal traffic.
