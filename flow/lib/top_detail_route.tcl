@@ -16,6 +16,22 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
+# ROUTED CLOCK
+# The clock nets were routed in detail in the balance stage, and the global
+# route gave them guides again. With both, the detailed route reported pins
+# not visited on clock nets and 142,014 violations after its first pass (run
+# top-r5; top-r4 had 18,116). So every net that already has wires loses its
+# guides here and keeps its wires. Leaving them out of the global route
+# instead crashed its repair (signal 11 in the router's callback, run
+# top-r6).
+set kept 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    $net clearGuides
+    incr kept
+}
+puts "detailed route: $kept routed nets keep their wires and lose their guides"
+
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set iterations $route_iterations

@@ -126,29 +126,6 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# SIGNAL NETS ONLY
-# The clock nets were routed in detail in the balance stage and keep those
-# wires. Routed again here, globally, they caused two faults. The global
-# route's repair stopped with GRT-0232 where the clock's pads and gates stand
-# close (trials top-t9 and top-t10: one routing cell with a usage of about
-# 200 against 19 to 41, on clock nets only). And the detailed route met both
-# their wires and new guides: it reported pins not visited on clock nets and
-# 142,014 violations after its first pass (run top-r5, stopped; top-r4 had
-# 18,116). So only the nets without wires are routed here, and the routed
-# nets lose their guides, so that the detailed route leaves them alone.
-set block [ord::get_db_block]
-set kept 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} {
-        $net clearGuides
-        incr kept
-        continue
-    }
-    grt::add_net_to_route $net
-}
-puts "global route: $kept routed clock nets kept as they are"
-
 # GLOBAL ROUTE
 pin_access
 set congestion [file join $reports 5_global_route_congestion.rpt]
