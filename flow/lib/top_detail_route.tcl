@@ -17,20 +17,23 @@ global_connect
 check_placement -verbose
 
 # ROUTED CLOCK
-# The clock nets were routed in detail in the balance stage, and the global
-# route gave them guides again. With both, the detailed route reported pins
-# not visited on clock nets and 142,014 violations after its first pass (run
-# top-r5; top-r4 had 18,116). So every net that already has wires loses its
-# guides here and keeps its wires. Leaving them out of the global route
-# instead crashed its repair (signal 11 in the router's callback, run
-# top-r6).
-set kept 0
+# The balance stage routed the clock nets in detail to measure them, but
+# the global route's stage moves cells after that (legalization after each
+# repair), so those wires no longer reach every pin. Kept with new guides,
+# they gave pins not visited and 142,014 violations after the first pass
+# (run top-r5); kept without guides, the detailed route ended with DRT-0206,
+# connectivity broken on the clock pads' nets (run top-r7). So their wires
+# are removed here and every net is routed from the global route's guides,
+# as in top-r4.
+set removed 0
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    $net clearGuides
-    incr kept
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr removed
 }
-puts "detailed route: $kept routed nets keep their wires and lose their guides"
+puts "detailed route: $removed wires of the balance stage's clock route removed"
 
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
