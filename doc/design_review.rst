@@ -261,10 +261,10 @@ or test that covers it and its result.
      - ``make inserted-cells`` sorts every cell of a final database into
        one kind and fails on a cell of none; hold cells on failing setup
        paths are swapped for the smallest that keeps hold.
-     - slice-r4, top-r4, slice-r5 and rel1 run records
-     - counted (tables in the run records); the hold cells did not
-       disappear: 3,500 of slice-r5's 4,054 end at scan inputs, and rel1
-       has 4,153
+     - slice-r4, top-r4, slice-r5, rel1 and top-r8 run records
+     - counted (tables in the run records and the plan, Size); the hold
+       cells did not disappear: 3,500 of slice-r5's 4,054 end at scan
+       inputs, rel1 has 4,153 and top-r8 4,563
    * - FP-03
      - The early SRAM clock cost R4 (-123 ps) what R5 (+140 ps) did not
        need.
@@ -304,7 +304,10 @@ or test that covers it and its result.
        but its gates, moved beside their trees, knotted the sixteen
        residency gates in one routing cell and the global route's repair
        stopped (GRT-0232); taken back out. The global route now times on
-       the extracted clock (top-t9, top-r5). Open
+       the extracted clock (top-t9, top-r5). In top-r8 the detailed route
+       routes the clock nets again from the guides, and the routed slices
+       land -16.3 to -8.3 ps (SS) and +34.9 to +40.7 ps (FF) from the top's
+       registers (flat timing FAIL at FF, limit 30). Open
    * - FP-06
      - The top's single third reset stage reached slice 0 over 584 ps of
        wire (-237 ps), and reset removal in shift mode was -109 ps.
@@ -315,35 +318,41 @@ or test that covers it and its result.
      - bench case "reads dispatched while the block enters reset"; reset-x
        copy check (GRF-0503); trial top-t7
      - function passes; each slice's stage placed at its pin (top-t7);
-       timing not yet measured, since no top of this RTL was routed
+       top-r8 is the first routed top with the copies, and its reset paths'
+       slack was not read out on their own (its worst setup paths cross the
+       strip; the shift mode's worst hold is the functional one, -54.5 ps
+       at FF on lane writeback inputs). Open
    * - FP-07
      - Top IR drop 1.69% (VDD) and 1.64% (VSS) against 1.5%.
      - By layer, half of the drop lay in the slices' M6 pins on the way to
        the nearest M7 strap and a third in M8. M7 over the slices now
        follows the slices' grid at 2.7 um, M8 every 5.4 um, and the bumps
        sit a third of the slice pitch apart (plan, power grid).
-     - the sign-off's IR set-up on the floorplan and on top-r4's layout
-     - 0.84% and 0.85% (not a sign-off result)
+     - the sign-off's IR set-up on the floorplan and on top-r4's layout;
+       sign-off of top-r8
+     - pass: 0.84% (VDD) and 0.85% (VSS) at the sign-off of top-r8
    * - FP-08
      - Top slew 984 ps on 227 pins of long repair-buffered nets, 55 routing
        violations, 4 DRC markers and 7 shorts in the north strip.
      - Signal wires capped at 100 um; an ECO stage with incremental routing
        was tried.
-     - trial top-t6; run top-r5; trials top-t9, top-t10
+     - trial top-t6; runs top-r5 to top-r8; trials top-t9, top-t10
      - open: the incremental route did not converge (top-t6); the north
        strip was not placed again by data flow. The global route of
-       top-r5 ended without overflow, but the top has not been routed in
-       detail since top-r4; an ECO stage on the routed top stopped at the
+       top-r5 ended without overflow; the detailed route of top-r8 stopped
+       after four passes with 1,083 markers just north of the slices, and
+       its sign-off reads slew 895 ps on 131 pins, 1,022 routing
+       violations, 346 DRC markers in 9 rules and 100 shorts (one chain
+       between VDD and VSS); an ECO stage on the routed top stopped at the
        repair's first move in six variants (top-t9)
    * - FP-09
      - The top was placed on slice-r3's abstract and signed off with
        slice-r4's (``macros`` failed).
      - ``make`` builds the top's views from the same build's slice, and
        each run record names both commits.
-     - rel1, top-r5
-     - open: rel1 built the top's views from the same build's slice; its
-       top reached the detailed route in run top-r5 (same build), which was
-       stopped when it met the clock nets both routed and guided
+     - rel1, top-r5, top-r8
+     - pass: top-r8 was placed, routed and signed off on rel1's slice views
+       of the same build, and its ``macros`` check passes
    * - FP-10
      - A run of step-2 reads within one high-water episode filled the
        write buffer, and a writeback was lost under legal traffic.

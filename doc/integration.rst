@@ -7,10 +7,10 @@ Monza-GRF is handed over as one hard block, ``monza_grf``, 837.576 x
 sub-core. The behaviour at the ports is in the interface specification.
 Neither level is signed off. The slice of run rel1 reads SIGNOFF OPEN with
 its record (setup, hold and port skew open) and SIGNOFF FAIL under the
-release bars; the last routed top, run top-r4, reads SIGNOFF FAIL (see the
-run records). Every figure below is that of the best routed databases, not
-of a signed-off block: the slice's from rel1 where marked, the block's from
-top-r4 with slice-r4 inside.
+release bars; the top of run top-r8, built on rel1's slice in the same
+build, reads SIGNOFF FAIL (timing, routing, DRC and shorts; see the run
+records). Every figure below is that of those routed databases, not of a
+signed-off block.
 
 
 Hand-off views
@@ -56,16 +56,16 @@ driving cell.
      - ``manifest.txt``
      - commit of the checkout, clock insertion of each view, checksums
 
-The slice's views were written by ``make handoff-grf_slice`` from the final
-database of run rel1 (the slice built at commit a991426, the views in a
-checkout of commit 62a58f3, whose flow differs only in the top's clock
-balance). The block's views were written from run top-r4 (commit 14bf9b4,
-placed and routed on slice-r3's views) with slice-r4's views inside, since
-the top of rel1 was not routed. The block's views therefore do not contain
-the slice of rel1, and the two sets must not be mixed. The top's Liberty
-takes the slice from the slice's hand-off Liberty, so it describes the whole
-block, slices included. Its LEF blocks M1 to M6 over every slice, since it is
-written from the slices' abstracts.
+Both levels' views were written by ``make handoff`` at commit 87cd26e from
+the final databases of the same build: the slice of run rel1 (built at
+commit a991426) and the top of run top-r8 (placed at commit a991426, its
+clock at 62a58f3, global route at 957e443 and detailed route at 87cd26e).
+The top's Liberty takes the slice from the slice's hand-off Liberty, so it
+describes the whole block, slices included. Its LEF blocks M1 to M6 over
+every slice, since it is written from the slices' abstracts. The top's
+layout has 1,022 routing violations and 100 shorts, one of them joining VDD
+and VSS (run top-r8), so its GDS is not fit for tape-out; its views serve
+floorplanning and timing budgets only.
 
 Caveats:
 
@@ -90,9 +90,7 @@ the top's hand-off netlist with its SPEF, and the block's under a chip-side
 wrapper (``tests/cases/handoff/monza_grf_wrapper.v``) with two registers on
 the scheduler channel. Each Liberty corner is read, its pins are compared
 with the LEF, and a path through the block must arrive later at SS than at TT
-and at TT than at FF. Result on the r4 views (the slice views of rel1 have
-not been load-checked, since the check reads them under the top's hand-off
-netlist, which rel1 did not make):
+and at TT than at FF. Result on the views of rel1 and top-r8:
 
 .. list-table::
    :header-rows: 1
@@ -104,11 +102,11 @@ netlist, which rel1 did not make):
    * - slice under the top's netlist
      - 891 signal pins, equal
      - ``u_slice0/lane_opnd_data[0]``
-     - 1046.7 / 793.4 / 647.5
+     - 1028.8 / 779.8 / 635.4
    * - block under the wrapper
      - 4,935 signal pins, equal
      - ``u_grf/sched_req_ready``
-     - 1044.1 / 768.9 / 608.1
+     - 1010.5 / 745.0 / 589.9
 
 Not checked: the GDS against the LEF, the netlists against the GDS (the
 sign-off's LVS covers the top), placement of the block's LEF in a chip
@@ -128,30 +126,30 @@ derates:
    :header-rows: 1
 
    * - corner
-     - block, rising edge (ps), top-r4
+     - block, rising edge (ps), top-r8
      - slice alone, rising edge (ps), rel1
    * - SS
-     - 719.7 to 989.7
+     - 709.6 to 918.6
      - 263.4 to 402.6
    * - TT
-     - 546.1 to 793.2
+     - 543.2 to 676.9
      - 201.3 to 323.3
    * - FF
-     - 444.1 to 679.9
+     - 415.4 to 567.5
      - 165.4 to 276.5
 
 The mean arrival at the slice's registers, which the top's clock balance
 aims at, is 335.5 ps (SS), 260.7 ps (TT) and 217.2 ps (FF) in rel1.
 
 The top gives each slice its clock early, by about the slice's own insertion,
-so that slice and top registers see the edge together. At SS with 5%
-derate (run top-r4 with slice-r4's hand-off views, latest arrival) the top's
-6,581 registers see the edge at 776.8 to 1005.4 ps (mean 860.7), the slices'
-``clk`` pins at 471.3 to 552.9 ps, and a slice's registers 340.0 to 517.5 ps
-after its pin (mean 415.9). At FF the slice pins are at 314.0 to 381.5 ps and
-the top's registers average 523.4 ps. The flat timing check of run top-r4
-found the slices 4 to 82 ps (SS) and 34 to 98 ps (FF) later than the top's
-registers against a limit of 30 ps.
+so that slice and top registers see the edge together. At SS without
+derates (run top-r8, ``make level-report`` and ``make flat-timing``) the
+top's 6,602 registers see the edge at 738.1 to 919.1 ps (mean 807.9), the
+slices' ``clk`` pins at 456.3 to 464.0 ps, and the slices' registers land
+-16.3 to -8.3 ps from the top's mean. At FF the slice pins are at 286.3 to
+291.9 ps, the top's registers average 468.3 ps, and the slices' registers
+land +34.9 to +40.7 ps after them, over the limit of 30 ps; that lateness
+gives the hold misses at the lane writeback inputs.
 
 
 Reset
@@ -207,8 +205,10 @@ each corner. Each port has one buffer inside the block.
      - ``rst_n`` at most 455 to the synchronizer
 
 In ``shift`` every port has half the 5 ns period. Every minimum delay is 0.
-Run top-r4 misses at the ports: lane output setup by up to 17 ps on 139
-ports at SS, and lane writeback hold by up to 95 ps at FF into slices 2 to 7.
+Run top-r8 misses at the ports: lane writeback hold by up to 54.5 ps at FF
+into the slices, and port skew of 69.8 ps at SS on the writeback tap
+registers, which the tree clocks 70 ps before the top's mean. The lane
+outputs meet setup (+58.8 ps at SS in the flow's final report).
 
 
 Scan
@@ -218,10 +218,11 @@ Scan
 high takes ``rst_n`` around the reset synchronizer, whose two flops stay out
 of the chains. There are 36 chains from ``scan_in[k]`` to ``scan_out[k]``:
 chains 4s to 4s+3 run through slice s, 1,824 flops each, and chains 32 to 35
-through the top, 1,644 to 1,645 flops each. The flops of each chain are
-stitched by location and listed in order in ``LEVEL_scan_chains.rpt``. Every
-chain was flushed in simulation on the final netlists of runs slice-r4 and
-top-r4.
+through the top, 1,650 flops each. The flops of each chain are stitched by
+location and listed in order in ``LEVEL_scan_chains.rpt``. Every chain was
+flushed in simulation on the final netlists of runs rel1 (slice) and top-r8
+(``make scan-flush-monza_grf``, all 36 chains, the slice's netlist in every
+slice).
 
 
 Power
@@ -230,11 +231,11 @@ Power
 The supply pins are ``VDD`` and ``VSS``, on M9 straps at the top and on M6
 straps in the slice's LEF. Each rail's bumps stand on M9 on a square grid of
 a third of the slice pitch (33.84 um), VSS offset by half a pitch both ways,
-so that every slice sees the same bumps. Run top-r4 was built on the earlier
-33.44 um grid, with 225 VDD and 200 VSS bumps. The 2% static IR drop per rail
+so that every slice sees the same bumps. The 2% static IR drop per rail
 is shared between the levels: 0.5% for the slice and 1.5% for the top. Run
-slice-r4 measured 0.29% in the slice, and run top-r4 measured 1.69% on VDD
-and 1.64% on VSS, over the top's share.
+rel1 measured 0.25% (VDD) and 0.31% (VSS) in the slice, and the sign-off of
+run top-r8 measured 0.84% (VDD) and 0.85% (VSS) over the whole block, both
+worst inside slice 0, with each slice at its own run's power.
 
 
 Layers

@@ -268,10 +268,16 @@ insertion delay, so slice and top registers see the edge within about 30 ps of
 each other. The insertion delay is the mean clock arrival at the slice's
 registers on its extracted wires, as flat timing counts it, and not the
 midpoint of its view's clock tree path arcs, which lies 17 to 18 ps lower
-because the SRAMs are clocked early. The top's clock nets are routed before
-its signal nets, on M4 and M5 with double spacing on the trunks. The pads
-are set on the global route of the clock nets, and the tree is reported on
-their extracted wires. Each slice has pads of its own at its leaf of the
+because the SRAMs are clocked early. The top's balance stage routes the
+clock nets before the signal nets, on M4 and M5 with double spacing on the
+trunks, sets the pads on the global route of the clock nets, and reports
+the tree on their extracted wires; the global route's repair reads that
+extraction. The global route's stage legalizes cells after each repair, so
+the detailed route removes those clock wires and routes the clock nets
+again with the signal nets from the global route's guides. The routed
+clock is therefore not the one that was balanced: in run top-r8 the
+groups' means lay within 781 to 857 ps at SS against 623 to 770 ps at the
+balance stage. Each slice has pads of its own at its leaf of the
 slice branch. Slice timing views are
 written without ``set_driving_cell``, one corner per session.
 
@@ -462,8 +468,9 @@ The same analysis on the floorplan, with each slice at its sign-off power of
 it reads 1.69% and 1.63%, close to that run's sign-off. The new grid built on
 run top-r4's routed layout, with the sign-off's power for every instance,
 reads the same 0.84% and 0.85%, and its worst standard cell falls from 5.4 to
-1.6 mV on VDD and from 7.2 to 3.1 mV on VSS. The routed figure comes from the
-next top run and its sign-off.
+1.6 mV on VDD and from 7.2 to 3.1 mV on VSS. The sign-off of run top-r8,
+the first top routed on the new grid, read 0.84% (VDD) and 0.85% (VSS),
+both worst inside slice 0.
 
 .. list-table::
    :header-rows: 1
@@ -649,46 +656,66 @@ are of that RTL.
      - 18,638
      - 25,235
    * - routed
-     - run top-r4, 4,827 port buffers included
+     - run top-r8, 4,904 port buffers included (run top-r4, on the RTL
+       before the reset copies: 41,912)
      -
      -
-     - 41,912
+     - 46,983
 
 ``make inserted-cells`` sorts every cell of a final database by the step
-that inserted it. In both runs it finds the synthesized cells kept and the
-following:
+that inserted it. In each run it finds the synthesized cells kept and the
+following (runs slice-r4 and top-r4 on the RTL before the per-lane gates
+and reset copies; rel1 and top-r8 on the current RTL, in one build):
 
 .. list-table:: Cells inserted after synthesis
    :header-rows: 1
-   :widths: 52 16 16
+   :widths: 40 15 15 15 15
 
    * - kind
      - slice-r4
+     - rel1 slice
      - top-r4
+     - top-r8
    * - synthesized cells kept
      - 32,003
+     - 31,611
      - 25,082
+     - 25,485
    * - port buffers
      - 890
+     - 890
      - 4,827
+     - 4,904
    * - design repair in global placement
      - 5,083
+     - 4,927
      - 5,386
+     - 5,081
    * - design repair after placement
      - 1,024
+     - 673
      - 431
+     - 4,639
    * - timing repair
      - 76
+     - 91
      - 123
+     - 216
    * - hold cells
      - 5,062
+     - 4,153
      - 4,239
+     - 4,563
    * - clock buffers and dummy loads
      - 1,427
+     - 1,434
      - 1,824
+     - 2,095
    * - total
      - 45,565
+     - 43,779
      - 41,912
+     - 46,983
 
 Against the first estimate, the slice's difference is made up as follows:
 
@@ -705,5 +732,8 @@ For the top, the residency table keeps its 16 warp rows of 137 bits in flops
 and reads whole rows through 16-way selects (the head warp for R2, the
 allocation port, the engine and its queue). The table alone (12,578) is
 near the first estimate for the whole top less its port buffers (about
-13,100). The port buffers came out as planned (4,827). The placer's design
-repair and the hold repair add another 9,625 cells.
+13,100). The port buffers came out as planned (4,827 in top-r4, 4,904 in
+top-r8). The placer's design repair and the hold repair add another 9,625
+cells in top-r4; in top-r8 the global route's design repair adds 4,639 more,
+most of them buffers that cap each net at 100 um of wire (see Clocking,
+reset and scan).
