@@ -317,11 +317,13 @@ or test that covers it and its result.
        (``make reset-bypass``).
      - bench case "reads dispatched while the block enters reset"; reset-x
        copy check (GRF-0503); trial top-t7
-     - function passes; each slice's stage placed at its pin (top-t7);
-       top-r8 is the first routed top with the copies, and its reset paths'
-       slack was not read out on their own (its worst setup paths cross the
-       strip; the shift mode's worst hold is the functional one, -54.5 ps
-       at FF on lane writeback inputs). Open
+     - function passes; each slice's stage placed at its pin (top-t7). In
+       top-r8, the first routed top with the copies, each copy's path to
+       its slice's ``rst_n`` has +195.6 to +357.8 ps of setup slack at SS
+       (top-r4: -237 ps) and hold of -6.9 ps (slice 0) to +55.8 ps at FF,
+       read with the flow's constraints on the final database and its
+       extraction (not the sign-off's reports). Setup closed; slice 0's
+       hold is among the open hold misses
    * - FP-07
      - Top IR drop 1.69% (VDD) and 1.64% (VSS) against 1.5%.
      - By layer, half of the drop lay in the slices' M6 pins on the way to
