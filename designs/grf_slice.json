@@ -45,6 +45,7 @@
       "+test=operands",
       "+test=writeback",
       "+test=residency",
+      "+test=fill_start",
       "+test=resets +seed=3",
       "+test=reset_fill",
       "+test=random +seed=1",

@@ -49,7 +49,7 @@ package grf_bench_pkg;
     string mistimings [$] = '{"held_write", "buffer_depth", "buffered_read", "fresh_successor",
                               "spill_in_progress", "spill_counted_in_v", "fill_out_of_p",
                               "wake_over_spill_start", "block_0_away", "replay_at_reset", "aged_successor",
-                              "reads_into_reset"};
+                              "reads_into_reset", "fill_start_refused"};
 
     function bit mistime(string name);
       return mistimed == name;
@@ -2010,6 +2010,71 @@ package grf_bench_pkg;
       end
     endtask
 
+    // FILL START REFUSED
+    // Warp A has blocks 0 and 1 away and blocks 2 and 3 resident. Behind its WAKE, an ALLOC
+    // that R2 answers with ILLEGAL stands at R2's head in every third cycle. From two of
+    // the three leads the ALLOC meets each of the engine's fill starts, so the start is
+    // refused round after round while every row holds live entries. Warp A is allocated
+    // first, so that the last ALLOC to use the table's port is another live warp's.
+    task case_fill_start_refused();
+      int a;
+      int mark;
+      int held;
+      int period;
+      test_name = "fill start refused behind ALLOC packets";
+      a = 4;
+      period = mistime("fill_start_refused") ? 4 : 3;
+      start_clean(0, 1);
+      send(pkt_alloc(a, 4));
+      for (int w = 0; w < 4; w++) send(pkt_alloc(w, 2));
+      wait_sent();
+      for (int w = 0; w < 4; w++) write_pattern(w, 16, 9);
+      write_pattern(a, 32, 9);
+      wait_quiet();
+      held = 0;
+      for (int lead = 0; lead < 3; lead++) begin
+        mark = m.event_log.size();
+        send(pkt_warp(K_SLEEP, a));
+        send(pkt_setup(22'h2a5, 10));
+        wait_sent();
+        wait_settled();
+        send(pkt_setup(22'h2a5, 128));
+        wait_sent();
+        check(m.blk[a][0] == B_AWAY && m.blk[a][1] == B_AWAY && m.blk[a][2] == B_RESIDENT && m.blk[a][3] == B_RESIDENT,
+              "blocks 0 and 1 of warp A alone not spilled");
+
+        // the first fill read is taken as soon as it is offered
+        l1_force_req_ready = 1;
+        send(pkt_warp(K_WAKE, a));
+        repeat (lead) send(64'h0);
+        for (int round = 0; round < 16; round++) begin
+          send(pkt_alloc(round % 4, 1));
+          repeat (period - 1) send(64'h0);
+        end
+        while (pkt_q.size() > 4 * period) @(negedge vif.clk);
+        if (m.blk[a][0] == B_AWAY) held++;
+        wait_sent();
+        l1_force_req_ready = -1;
+        wait_settled(4000);
+        wait_quiet(4000);
+        check(count_code(EV_ILLEGAL, mark) == 16, $sformatf("%0d ILLEGAL events for 16 ALLOC packets", count_code(EV_ILLEGAL, mark)));
+        check(count_events(ev_word(EV_FILL_DONE, a, 0), mark) == 1, $sformatf("no FILL_DONE with the ALLOC packets %0d NOPs behind the WAKE", lead));
+        expect_pattern(a, 32, 9, $sformatf("warp A, ALLOC packets %0d NOPs behind the WAKE", lead));
+        for (int w = 0; w < 4; w++) expect_pattern(w, 16, 9, $sformatf("warp %0d, ALLOC packets %0d NOPs behind the WAKE", w, lead));
+      end
+      check(held > 0, $sformatf("no fill start was held behind the ALLOC packets (%0d of 3 leads)", held));
+
+      // the filled blocks and the free list in use afterwards
+      write_pattern(a, 32, 10);
+      send(pkt_alloc(9, 6));
+      wait_sent();
+      write_pattern(9, 48, 10);
+      wait_quiet();
+      expect_pattern(a, 32, 10, "warp A rewritten after its fills");
+      expect_pattern(9, 48, 10, "warp 9 allocated after the fills");
+      for (int w = 0; w < 4; w++) expect_pattern(w, 16, 9, $sformatf("warp %0d after the fills", w));
+    endtask
+
     // Warp A has block 0 away, its fill stalled on L1, block 1 resident and tag tw held
     task case_check_order();
       int a;
@@ -2526,6 +2591,7 @@ package grf_bench_pkg;
         "residency": run_residency();
         "resets": run_resets();
         "reset_fill": run_reset_fill();
+        "fill_start": case_fill_start_refused();
         "random": begin
           wb_delay_hi = rnd_range(2, 24);
           wb_mask_pct = rnd_range(0, 30);
