@@ -256,6 +256,14 @@ Clock gates (ICG cells behind
 clocks, each collector, the spill FIFO, the write buffer, the fill buffer and
 the residency table's rows.
 
+A residency row's gate opens on an assigning ALLOC of its warp, and while
+the engine is in its fill-start state for a fill of that warp. Both are
+decoded from flops. The fill's own start, which also needs a free block
+and no ALLOC at R2, is nine levels deep and too late for a gate enable. A
+start refused there leaves the gate open with nothing to write, so the row
+takes the new entry only on the real write and otherwise stores its own
+contents again.
+
 In the slice, every gated group that holds data of more than one lane has one
 gate per lane, all four on the same enable. Lane k's gate clocks bits
 32k to 32k+31 of each 128-bit word, which go to or come from lane k's SRAM

@@ -40,6 +40,7 @@ module grf_engine (
     output             release_start,
     output             release_block,
     output             release_end,
+    output             fill_pending,     // engine in its fill-start state
     output             fill_start,
     output             fill_finish,
     output             free_valid,
@@ -337,7 +338,8 @@ module grf_engine (
     assign release_end = state == RELEASE_END;
     assign release_block = (state == RELEASE_FREE) & port_free;
     assign mark = (state == SPILL_MARK) & port_free & engine_asleep & engine_quiet & ~touched;
-    assign fill_start = (state == FILL_START) & free_any & ~alloc_busy;
+    assign fill_pending = state == FILL_START;
+    assign fill_start = fill_pending & free_any & ~alloc_busy;
 
     // A released block's number is registered first and goes back to the free list a cycle later.
     reg release_pending;

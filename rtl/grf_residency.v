@@ -50,6 +50,7 @@ module grf_residency (
     input              release_start,
     input              release_block,
     input              release_end,
+    input              fill_pending,
     input              fill_start,
     input              fill_finish,
     input              free_valid,
@@ -302,7 +303,9 @@ module grf_residency (
 
     // PHYSICAL BLOCKS
     // A write stores the whole row read through the port with one entry replaced,
-    // so that the row's clock gate is its only enable.
+    // so that the row's clock gate is its only enable. The gate opens from flops in every
+    // cycle of the engine's fill-start state, because the fill's own start condition is too
+    // deep for a gate enable. A start refused there reloads the row as it was.
     wire         phys_write = alloc_assign | fill_start;
     wire [3:0]   phys_block = alloc_assign ? alloc_block : engine_block;
     wire [15:0]  phys_select = 16'd1 << phys_block;
@@ -310,7 +313,7 @@ module grf_residency (
 
     generate
         for (g = 0; g < 16; g = g + 1) begin : g_entry
-            assign phys_row[7*g +: 7] = phys_select[g] ? lowest_free : port_phys[7*g +: 7];
+            assign phys_row[7*g +: 7] = (phys_write & phys_select[g]) ? lowest_free : port_phys[7*g +: 7];
         end
 
         for (w = 0; w < 16; w = w + 1) begin : g_row
@@ -319,7 +322,7 @@ module grf_residency (
 
             grf_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (phys_write & port_select[w]),
+                .enable      ((alloc_assign | fill_pending) & port_select[w]),
                 .test_enable (scan_en),
                 .clk_gated   (row_clock)
             );

@@ -286,6 +286,7 @@ module monza_grf (
     wire         release_start;
     wire         release_block;
     wire         release_end;
+    wire         fill_pending;
     wire         fill_start;
     wire         fill_finish;
     wire         free_valid;
@@ -342,6 +343,7 @@ module monza_grf (
         .release_start       (release_start),
         .release_block       (release_block),
         .release_end         (release_end),
+        .fill_pending        (fill_pending),
         .fill_start          (fill_start),
         .fill_finish         (fill_finish),
         .free_valid          (free_valid),
@@ -413,6 +415,7 @@ module monza_grf (
         .release_start       (release_start),
         .release_block       (release_block),
         .release_end         (release_end),
+        .fill_pending        (fill_pending),
         .fill_start          (fill_start),
         .fill_finish         (fill_finish),
         .free_valid          (free_valid),
