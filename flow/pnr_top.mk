@@ -41,12 +41,16 @@ $(eval $(call pnr_stage,monza_grf,5_global_route,top_global_route,build/monza_gr
 	$(PNR_LIBRARY) flow/lib/top_global_route.tcl flow/lib/hold.tcl))
 $(eval $(call pnr_stage,monza_grf,6_route,top_detail_route,build/monza_grf/pnr/5_global_route.odb $(monza_grf_SETUP) \
 	$(PNR_LIBRARY) flow/lib/top_detail_route.tcl))
+$(eval $(call pnr_stage,monza_grf,6_1_clock,top_clock_eco,build/monza_grf/pnr/6_route.odb $(monza_grf_SETUP) \
+	$(PNR_LIBRARY) flow/lib/top_clock_eco.tcl flow/monza_grf/balance.tcl))
 $(eval $(call pnr_stage,monza_grf,6_1_eco,top_eco,build/monza_grf/pnr/6_route.odb $(monza_grf_SETUP) \
 	$(PNR_LIBRARY) flow/lib/top_eco.tcl flow/lib/hold.tcl))
-# TOP_ECO=1 finishes the top from its ECO stage (flow/lib/top_eco.tcl: repair
-# on the extracted wires, then only the changed nets routed again).
+# The top is finished from its clock ECO stage, which balances the clock
+# again on the routed and extracted wires. TOP_ECO=1 finishes it from the
+# repair ECO stage instead (flow/lib/top_eco.tcl: repair on the extracted
+# wires, then only the changed nets routed again).
 TOP_ECO ?= 0
-TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),6_1_eco,6_route)
+TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),6_1_eco,6_1_clock)
 $(eval $(call pnr_stage,monza_grf,7_final,finish,build/monza_grf/pnr/$(TOP_ROUTED).odb $(monza_grf_SETUP) \
 	$(PNR_LIBRARY) flow/lib/finish.tcl,FINISH_INPUT=$(TOP_ROUTED)))
 
@@ -101,7 +105,7 @@ endef
 $(eval $(call top_picture,grid))
 $(eval $(call top_picture,units))
 
-.PHONY: eco-monza_grf slice-views floorplan-monza_grf place-monza_grf cts-monza_grf route-monza_grf finish-monza_grf views-monza_grf \
+.PHONY: eco-monza_grf clock-eco-monza_grf slice-views floorplan-monza_grf place-monza_grf cts-monza_grf route-monza_grf finish-monza_grf views-monza_grf \
 	bumps-monza_grf
 
 slice-views: $(SLICE_VIEWS_DIR)/views.done
@@ -110,5 +114,6 @@ place-monza_grf: build/monza_grf/pnr/3_place.odb build/monza_grf/pnr/reports/3_p
 cts-monza_grf: build/monza_grf/pnr/4_cts.odb build/monza_grf/pnr/reports/4_cts_units.png
 route-monza_grf: build/monza_grf/pnr/6_route.odb build/monza_grf/pnr/reports/6_route_units.png
 eco-monza_grf: build/monza_grf/pnr/6_1_eco.odb
+clock-eco-monza_grf: build/monza_grf/pnr/6_1_clock.odb
 finish-monza_grf: build/monza_grf/pnr/monza_grf.gds
 views-monza_grf: build/monza_grf/pnr/views/views.done

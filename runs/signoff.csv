@@ -15,16 +15,16 @@ grf_slice,timed_endpoints,31972
 grf_slice,wire_length_um,485035
 monza_grf,bench_cycles_per_1000_instructions,1002
 monza_grf,bench_read_latency_cycles,6
-monza_grf,cell_area_um2,7014.37
+monza_grf,cell_area_um2,6876.96
 monza_grf,core_area_um2,241653
 monza_grf,die_area_um2,242880
 monza_grf,excepted_endpoints,8
 monza_grf,exceptions,7
-monza_grf,hold_slack_ns,-0.054688
+monza_grf,hold_slack_ns,-0.130435
 monza_grf,max_delays_ns,0.455
 monza_grf,period_ns,0.909
-monza_grf,power_mw,759.707
-monza_grf,setup_slack_ns,-0.27651
-monza_grf,synth_cells,27752
+monza_grf,power_mw,19.3287
+monza_grf,setup_slack_ns,-0.230387
+monza_grf,synth_cells,27374
 monza_grf,timed_endpoints,38819
-monza_grf,wire_length_um,937263
+monza_grf,wire_length_um,936271
