@@ -295,7 +295,7 @@ or test that covers it and its result.
        a buffer need stand once in front of it, the top's pads are SLVT,
        and the last round of pads is set on the extracted clock.
      - trial top-t5 on top-r4's database; trials top-t7, top-t8, top-t9;
-       rel1, top-r5; trials top-t14 to top-t17, top-r11
+       rel1, top-r5; trials top-t14 to top-t17, top-r11, top-t18
      - -8.6 to -3.0 ps at SS and +6.5 to +11.4 ps at FF on the routed clock
        nets (top-t5); in rel1 the slices land -0.7 to +4.2 ps (SS) and +33
        ps (FF) from the top's registers, but the first spill-bus and
@@ -319,7 +319,14 @@ or test that covers it and its result.
        (-21/+21 ps at the tree stage against -6/+44), and a round on the
        extracted clock (top-t17) put the slices at -6.9 to +3.0 ps (SS) and
        +5.2 to +14.0 ps (FF) on the balance stage's routed clock. Top-r11's
-       global route ran through on it. Open until a routed top shows it
+       global route ran through on it. Routed, top-r11's slices land -14.1
+       to -21.8 ps (SS) and +9.2 to +15.5 ps (FF) from the top's registers,
+       within 30 ps, but coupling to the signal wires moved the gated groups
+       by up to 209 ps and port skew failed (76.9 ps). The clock ECO stage
+       (top-t18) brings the 49 groups within 22.9 ps (SS) and 16.3 ps (FF)
+       and the slices within -6.9 to -14.5 ps (SS) and +10.1 to +16.3 ps
+       (FF), and port skew passes. Open until a top built by the whole flow
+       shows it
    * - FP-06
      - The top's single third reset stage reached slice 0 over 584 ps of
        wire (-237 ps), and reset removal in shift mode was -109 ps.
@@ -350,7 +357,8 @@ or test that covers it and its result.
        violations, 4 DRC markers and 7 shorts in the north strip.
      - Signal wires capped at 100 um; an ECO stage with incremental routing
        was tried.
-     - trial top-t6; runs top-r5 to top-r9, top-r11; trials top-t9, top-t10
+     - trial top-t6; runs top-r5 to top-r9, top-r11 with its sign-off;
+       trials top-t9, top-t10
      - open: the incremental route did not converge (top-t6); the north
        strip was not placed again by data flow. The global route of
        top-r5 ended without overflow; the detailed route of top-r8 stopped
@@ -361,7 +369,8 @@ or test that covers it and its result.
        895 ps on 131 pins; an ECO stage on the routed top stopped at the
        repair's first move in six variants (top-t9). With the clock pads
        shared by cluster, top-r11's detailed route ended with no violation
-       after nine passes; its sign-off has not been run
+       after nine passes, and its sign-off passes routing, DRC and LVS.
+       Slew is 910 ps on 137 pins (open)
    * - FP-09
      - The top was placed on slice-r3's abstract and signed off with
        slice-r4's (``macros`` failed).
