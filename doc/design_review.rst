@@ -246,15 +246,19 @@ or test that covers it and its result.
      - One gate per lane for each such group (172 gates instead of 42), a
        written spread target of 60 ps at SS that every clock report checks
        (GRF-0504), and the tree without the builder's wide-wire rule.
-     - runs slice-r5 and rel1, clock reports and sign-off; trials slice-t9
-       and slice-t10
+     - runs slice-r5 and rel1, clock reports and sign-off; trials slice-t9,
+       slice-t10 and slice-t11
      - spread 60 ps at the tree, 73 ps at global route and 104 ps routed in
        rel1 (target missed); clock-pin slew passes; signed-off WNS -356 ps
        (slice-r4), -110 ps (slice-r5 with ECO), -83.2 ps (rel1); lane gates
        moved onto the register tree met the spread at global route but lost
        56 ps of WNS (slice-t9, not taken); double spacing on the 40 trunk
        nets gave 62 ps routed against 84 ps, with no timing gain in one
-       trial (slice-t10, not taken)
+       trial (slice-t10, not taken). A clock ECO stage of threshold swaps
+       on the routed slice took the spread to 32.1 ps at SS (target met)
+       and 53.6 ps at FF, port skew passed, setup misses fell from 703 to
+       433 endpoints, and the worst path lost 9.4 ps (-92.6 ps; trial
+       slice-t11, taken)
    * - FP-02
      - Cells inserted after synthesis were not counted by kind; the hold
        repair took only its largest hold cell (4,054 HB4 in the slice).
@@ -285,7 +289,8 @@ or test that covers it and its result.
        that ``make`` runs.
      - slice-r5 sign-off, with and without the ECO stage; rel1
      - routing, LVS and slew pass in slice-r5 with ECO and in rel1; port
-       skew 46.9 ps (slice-r5) and 49.2 ps (rel1) against 45.5
+       skew 46.9 ps (slice-r5) and 49.2 ps (rel1) against 45.5, and passes
+       after the clock ECO stage (slice-t11)
    * - FP-05
      - The top's balance estimated the slices at -61 to +29 ps of the top's
        registers, and the routed tree put them at +4 to +82 ps (SS).

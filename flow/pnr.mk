@@ -49,8 +49,14 @@ $(eval $(call pnr_stage,grf_slice,6_1_eco,eco,build/grf_slice/pnr/6_route.odb $(
 # the routed database instead.
 SLICE_ECO ?= 1
 SLICE_ROUTED := $(if $(filter 1,$(SLICE_ECO)),6_1_eco,6_route)
-$(eval $(call pnr_stage,grf_slice,7_final,finish,build/grf_slice/pnr/$(SLICE_ROUTED).odb $(grf_slice_SETUP) \
-	$(PNR_LIBRARY) flow/lib/finish.tcl,FINISH_INPUT=$(SLICE_ROUTED)))
+# The clock is then balanced again on the routed, extracted slice by
+# threshold-voltage swaps of clock cells (flow/lib/clock_eco.tcl). On run
+# rel1's database it took the register spread from 103.7 to 32.1 ps at SS,
+# and port skew passed (trial slice-t11).
+$(eval $(call pnr_stage,grf_slice,6_2_clock,clock_eco,build/grf_slice/pnr/$(SLICE_ROUTED).odb $(grf_slice_SETUP) \
+	$(PNR_LIBRARY) flow/lib/clock_eco.tcl flow/lib/apply_swaps.tcl,CLOCK_ECO_INPUT=$(SLICE_ROUTED)))
+$(eval $(call pnr_stage,grf_slice,7_final,finish,build/grf_slice/pnr/6_2_clock.odb $(grf_slice_SETUP) \
+	$(PNR_LIBRARY) flow/lib/finish.tcl,FINISH_INPUT=6_2_clock))
 
 # GDS
 # The technology file is copied at run time with absolute LEF paths, because

@@ -42,7 +42,7 @@ $(eval $(call pnr_stage,monza_grf,5_global_route,top_global_route,build/monza_gr
 $(eval $(call pnr_stage,monza_grf,6_route,top_detail_route,build/monza_grf/pnr/5_global_route.odb $(monza_grf_SETUP) \
 	$(PNR_LIBRARY) flow/lib/top_detail_route.tcl))
 $(eval $(call pnr_stage,monza_grf,6_1_clock,top_clock_eco,build/monza_grf/pnr/6_route.odb $(monza_grf_SETUP) \
-	$(PNR_LIBRARY) flow/lib/top_clock_eco.tcl flow/monza_grf/balance.tcl))
+	$(PNR_LIBRARY) flow/lib/top_clock_eco.tcl flow/lib/apply_swaps.tcl flow/monza_grf/balance.tcl))
 $(eval $(call pnr_stage,monza_grf,6_1_eco,top_eco,build/monza_grf/pnr/6_route.odb $(monza_grf_SETUP) \
 	$(PNR_LIBRARY) flow/lib/top_eco.tcl flow/lib/hold.tcl))
 # The top is finished from its clock ECO stage, which balances the clock

@@ -1,8 +1,12 @@
 source [file join [file dirname [info script]] stage.tcl]
 source [file join $root flow monza_grf balance.tcl]
 set ::clock_tree_built 1
-open_design [file join $out 6_route.odb]
+set input 6_route
+set stage_name 6_1_clock
+open_design [file join $out $input.odb]
 set block [ord::get_db_block]
+set masters_before {}
+foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
 set started [clock seconds]
 separate_net_names
 
@@ -218,7 +222,25 @@ check_placement -verbose
 check_macros
 check_supplies
 
-save_stage 6_1_clock
+# SAVE
+# The extraction above leaves the routed database such that a later detailed
+# route on it routed every net again (153,282 violations a tenth into the
+# first pass, against 15 on the database before the extraction, trial
+# top-t18). So the swaps are applied in a session of their own to the
+# database as it came in, and that is saved.
+set swaps [file join $out ${stage_name}_swaps.txt]
+set handle [open $swaps w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} continue
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $masters_before $name]} { puts $handle [list $name $master] }
+}
+close $handle
+set ::env(SWAP_INPUT) [file join $out $input.odb]
+set ::env(SWAP_LIST) $swaps
+set ::env(SWAP_OUTPUT) [file join $out $stage_name.odb]
+exec openroad -exit -no_init [file join $root flow lib apply_swaps.tcl] >@ stdout 2>@ stderr
 report_stage 6_1_clock
 report_clocks 6_1_clock
 puts [format "clock eco: %.1f minutes" [expr {([clock seconds] - $started) / 60.0}]]
