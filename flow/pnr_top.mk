@@ -45,12 +45,16 @@ $(eval $(call pnr_stage,monza_grf,6_1_clock,top_clock_eco,build/monza_grf/pnr/6_
 	$(PNR_LIBRARY) flow/lib/top_clock_eco.tcl flow/lib/apply_swaps.tcl flow/monza_grf/balance.tcl))
 $(eval $(call pnr_stage,monza_grf,6_1_eco,top_eco,build/monza_grf/pnr/6_route.odb $(monza_grf_SETUP) \
 	$(PNR_LIBRARY) flow/lib/top_eco.tcl flow/lib/hold.tcl))
+$(eval $(call pnr_stage,monza_grf,6_2_hold,top_hold_eco,build/monza_grf/pnr/6_1_clock.odb $(monza_grf_SETUP) \
+	$(PNR_LIBRARY) flow/lib/top_hold_eco.tcl flow/lib/top_hold_apply.tcl))
 # The top is finished from its clock ECO stage, which balances the clock
-# again on the routed and extracted wires. TOP_ECO=1 finishes it from the
-# repair ECO stage instead (flow/lib/top_eco.tcl: repair on the extracted
-# wires, then only the changed nets routed again).
+# again on the routed and extracted wires. TOP_HOLD_ECO=1 finishes it from
+# the hold ECO stage after it (flow/lib/top_hold_eco.tcl: hold cells where
+# setup pays for them, only the changed nets routed again). TOP_ECO=1
+# finishes it from the repair ECO stage instead (flow/lib/top_eco.tcl).
 TOP_ECO ?= 0
-TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),6_1_eco,6_1_clock)
+TOP_HOLD_ECO ?= 0
+TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),6_1_eco,$(if $(filter 1,$(TOP_HOLD_ECO)),6_2_hold,6_1_clock))
 $(eval $(call pnr_stage,monza_grf,7_final,finish,build/monza_grf/pnr/$(TOP_ROUTED).odb $(monza_grf_SETUP) \
 	$(PNR_LIBRARY) flow/lib/finish.tcl,FINISH_INPUT=$(TOP_ROUTED)))
 
@@ -105,7 +109,7 @@ endef
 $(eval $(call top_picture,grid))
 $(eval $(call top_picture,units))
 
-.PHONY: eco-monza_grf clock-eco-monza_grf slice-views floorplan-monza_grf place-monza_grf cts-monza_grf route-monza_grf finish-monza_grf views-monza_grf \
+.PHONY: eco-monza_grf clock-eco-monza_grf hold-eco-monza_grf slice-views floorplan-monza_grf place-monza_grf cts-monza_grf route-monza_grf finish-monza_grf views-monza_grf \
 	bumps-monza_grf
 
 slice-views: $(SLICE_VIEWS_DIR)/views.done
@@ -115,5 +119,6 @@ cts-monza_grf: build/monza_grf/pnr/4_cts.odb build/monza_grf/pnr/reports/4_cts_u
 route-monza_grf: build/monza_grf/pnr/6_route.odb build/monza_grf/pnr/reports/6_route_units.png
 eco-monza_grf: build/monza_grf/pnr/6_1_eco.odb
 clock-eco-monza_grf: build/monza_grf/pnr/6_1_clock.odb
+hold-eco-monza_grf: build/monza_grf/pnr/6_2_hold.odb
 finish-monza_grf: build/monza_grf/pnr/monza_grf.gds
 views-monza_grf: build/monza_grf/pnr/views/views.done
