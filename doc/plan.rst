@@ -185,10 +185,10 @@ detailed route did not converge (run top-r0). With the slice's layer
 adjustments of 0.25 it got 30 more rows for the capacity that they take away
 (run top-r2). The top cannot place cells over a slice, and every port needs a buffer,
 so the south strip exists only for the lane ports. ``sched_*``, ``clk`` and
-``rst_n`` are at the middle of the north edge, ``l1_*`` along the east edge,
-and each slice's ``lane_*`` pins on the south edge directly below the slice's
-own lane pins, so the top's route from a slice to the edge is a few microns and
-one buffer. R1, R2 and the residency table sit in the middle of the north
+``rst_n`` are at the middle of the north edge, ``l1_*`` along the east edge
+with the control pins between data bits 127 and 128, and each slice's
+``lane_*`` pins on the south edge directly below the slice's own lane pins,
+so the top's route from a slice to the edge is a few microns and one buffer. R1, R2 and the residency table sit in the middle of the north
 strip, the engine and the L1 registers at its east end. The R2 register's
 66 broadcast bits stand midway between slice 0 and slice 7, just north of
 the slices, because the farthest slice sets their timing and the placer
@@ -355,10 +355,23 @@ Two more kinds of register are held through global placement for the
 half-period budget of the slices' ``spill_*`` and ``fill_*`` pins. The
 engine's ``g_pop_copy[k].pop_copy`` (one for each slice, ``keep``) drives
 only ``spill_pop`` of slice k and is set midway between that pin and the
-core's east edge, where its input ``l1_req_ready`` arrives half a period
-late; in run top-r12 the single spill pop flop at the east edge missed
-slice 0 by 193.1 ps. The fill bus's ``fill_valid[j]`` is set midway between
-the ``fill_valid`` pins of slices 2j and 2j+1.
+core's east edge, where the engine's pop logic sits; in run top-r12 the
+single spill pop flop at the east edge missed slice 0 by 193.1 ps. The fill
+bus's ``fill_valid[j]`` is set midway between the ``fill_valid`` pins of
+slices 2j and 2j+1.
+
+*Spill bus flow control.* ``l1_req_ready`` arrives half a period late at the
+east edge, so only the L1 request register, its skid entries and the
+engine's drained and stalled counts take it in the cycle. The bus advance
+for the next cycle is decided from flops alone, on the assumption that the
+request register does not drain, and two skid entries behind the request
+register hold the beats that arrive meanwhile. The advance and the engine's
+pop can then be registered as copies along the strip: each spill-bus stage
+has its own load flop, which opens its clock gate, and its own select flop.
+With one skid entry the advance had to take ``l1_req_ready`` in its cycle,
+and one flop at the east end enabled all four stages: in run rel5's global
+route it missed the first stage, at the west end, by 119.6 ps, and
+``l1_req_ready`` missed spill pop copy 0 by 116.5 ps in trial top-t23.
 
 Full scan with mux-D flops (``SDFHx1``, swapped in after the floorplan since
 synthesis maps to ``DFFHQNx1``). Each slice has four chains of 1,687 to

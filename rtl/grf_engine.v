@@ -58,12 +58,12 @@ module grf_engine (
 
     // SPILL
     input              advance,
-    input              advance_stalled,
+    input              advance_next,
     input              request_ready,
     output reg         spill_pop,
     output     [7:0]   spill_pop_slice,     // copies of spill_pop, one at each slice
     output reg         spill_pop_bus,       // copy of spill_pop for the spill bus
-    output             spill_pop_drained,   // next cycle's pop if l1_req_ready is high
+    output             spill_pop_next,
     input              beat_arrive,
     output     [34:0]  spill_addr,
     input              spill_write_offered,
@@ -231,9 +231,9 @@ module grf_engine (
 
     // SPILL READS
     reg  [3:0] read_index;        // next register of the block to read
-    wire [3:0] occupancy;         // rows read and not yet popped, the same in every slice
+    reg  [3:0] occupancy;         // rows read and not yet popped, the same in every slice
     reg  [2:0] pending;           // reads on their way to the spill FIFO heads
-    wire [3:0] visible;           // rows that a pop may take
+    reg  [3:0] visible;           // rows that a pop may take
     reg  [1:0] gap;               // bus advances still needed before the next pop
     reg  [4:0] arrive_index;
     wire [5:0] written;
@@ -246,29 +246,26 @@ module grf_engine (
     // SPILL POPS
     // All slices pop together every fourth bus advance, so that pair j's beat reaches
     // the east end j stages behind pair 3's and the four beats never meet on the bus.
-    // Every next count is prepared for a drained and for a stalled L1 request, because
-    // l1_req_ready arrives late from the east edge. Only spill_pop takes it at its flop.
+    // A pop waits for the next cycle's advance, which the L1 port decides from flops.
     wire [1:0] gap_next = spill_pop ? 2'd3 : ((advance & (gap != 2'd0)) ? gap - 2'd1 : gap);
     wire       pop_ready = spill_running & (visible != 4'd0) & (gap_next == 2'd0);
-    wire       pop_stalled = pop_ready & advance_stalled;
+    wire       pop_next = pop_ready & advance_next;
     wire [3:0] visible_kept = visible + {3'd0, pending[2]};
-    wire [3:0] visible_popped = visible_kept - 4'd1;
-    wire [3:0] visible_drained = pop_ready ? visible_popped : visible_kept;
-    wire [3:0] visible_stalled = pop_stalled ? visible_popped : visible_kept;
     wire [3:0] occupancy_kept = occupancy + {3'd0, read_go};
-    wire [3:0] occupancy_popped = occupancy_kept - 4'd1;
-    wire [3:0] occupancy_drained = pop_ready ? occupancy_popped : occupancy_kept;
-    wire [3:0] occupancy_stalled = pop_stalled ? occupancy_popped : occupancy_kept;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             spill_pop <= 1'b0;
             pending <= 3'd0;
             gap <= 2'd0;
+            visible <= 4'd0;
+            occupancy <= 4'd0;
         end else begin
-            spill_pop <= request_ready ? pop_ready : pop_stalled;
+            spill_pop <= pop_next;
             pending <= {pending[1:0], read_go};
             gap <= gap_next;
+            visible <= visible_kept - {3'd0, pop_next};
+            occupancy <= occupancy_kept - {3'd0, pop_next};
         end
     end
 
@@ -277,7 +274,6 @@ module grf_engine (
     // end of about 750 um of wire (run top-r12: -193.1 ps). The flow sets copy k
     // between the east edge and slice k, so that the wire is shared between
     // this cycle and the next; keep stops synthesis from merging the copies.
-    wire pop_next = request_ready ? pop_ready : pop_stalled;
 
     genvar c;
     generate
@@ -300,7 +296,7 @@ module grf_engine (
         else spill_pop_bus <= pop_next;
     end
 
-    assign spill_pop_drained = pop_ready;
+    assign spill_pop_next = pop_next;
     assign spill_addr = {base, engine_warp, engine_block, arrive_index[4:2], ~arrive_index[1:0]};
 
     // FILL READS AND WRITES
@@ -483,17 +479,11 @@ module grf_engine (
     // count that it moves is kept twice, for a drained and for a stalled L1 request, and
     // ready_last picks one of them in the next cycle.
     reg       ready_last;
-    reg [3:0] visible_after_drain;
-    reg [3:0] visible_after_stall;
-    reg [3:0] occupancy_after_drain;
-    reg [3:0] occupancy_after_stall;
     reg [5:0] written_after_drain;
     reg [5:0] written_after_stall;
     reg [5:0] request_after_drain;
     reg [5:0] request_after_stall;
 
-    assign visible = ready_last ? visible_after_drain : visible_after_stall;
-    assign occupancy = ready_last ? occupancy_after_drain : occupancy_after_stall;
     assign written = ready_last ? written_after_drain : written_after_stall;
     assign request_index = ready_last ? request_after_drain : request_after_stall;
 
@@ -504,16 +494,8 @@ module grf_engine (
     always @(posedge clk) begin
         if (!rst_n) begin
             ready_last <= 1'b0;
-            visible_after_drain <= 4'd0;
-            visible_after_stall <= 4'd0;
-            occupancy_after_drain <= 4'd0;
-            occupancy_after_stall <= 4'd0;
         end else begin
             ready_last <= request_ready;
-            visible_after_drain <= visible_drained;
-            visible_after_stall <= visible_stalled;
-            occupancy_after_drain <= occupancy_drained;
-            occupancy_after_stall <= occupancy_stalled;
         end
     end
 

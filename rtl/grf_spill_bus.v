@@ -4,8 +4,9 @@ module grf_spill_bus (
     input              rst_n,
     input              scan_en,
     input              advance,
+    input              advance_next,
     input              pop,
-    input              pop_drained,   // next cycle's pop if the L1 request drains
+    input              pop_next,
     input      [1023:0] spill_data,    // FIFO heads, slice s at 128s
     output             bus_valid,
     output     [255:0] bus_data
@@ -14,7 +15,7 @@ module grf_spill_bus (
     genvar j;
 
     reg  [3:0]    valid;
-    reg           pop_possible;
+    wire [3:0]    valid_next = advance ? ({valid[2:0], 1'b0} | {4{pop}}) : valid;
     wire [1023:0] stage;
 
     // A pop loads every stage with its own pair's rows, and otherwise each stage
@@ -22,47 +23,53 @@ module grf_spill_bus (
     always @(posedge clk) begin
         if (!rst_n)
             valid <= 4'd0;
-        else if (advance)
-            valid <= {valid[2:0], 1'b0} | {4{pop}};
-    end
-
-    // A stage's gate opens on flops that cover every load, and the load itself
-    // enables the data, because advance and pop both wait on l1_req_ready.
-    always @(posedge clk) begin
-        if (!rst_n)
-            pop_possible <= 1'b0;
         else
-            pop_possible <= pop_drained;
+            valid <= valid_next;
     end
 
+    // Each stage has its own load and select flops, set a cycle ahead from
+    // advance_next and pop_next, so that no flop drives the enables of more than
+    // one stage across the strip. The load flop opens the stage's clock gate,
+    // which is then exact. keep stops synthesis from merging the copies.
     generate
         for (j = 0; j < 4; j = j + 1) begin : g_stage
             wire       stage_clock;
-            wire       open;
-            wire       load;
+            wire       load_next;
+            reg        load;
             reg  [255:0] data;
 
             if (j == 0) begin : g_west
-                assign open = pop_possible;
-                assign load = advance & pop;
+                assign load_next = advance_next & pop_next;
 
                 always @(posedge stage_clock) begin
-                    if (load)
-                        data <= spill_data[255:0];
+                    data <= spill_data[255:0];
                 end
             end else begin : g_next
-                assign open = pop_possible | valid[j-1];
-                assign load = advance & (pop | valid[j-1]);
+                reg select;
+
+                assign load_next = advance_next & (pop_next | valid_next[j-1]);
+
+                (* keep *)
+                always @(posedge clk) begin
+                    select <= pop_next;
+                end
 
                 always @(posedge stage_clock) begin
-                    if (load)
-                        data <= pop ? spill_data[256*j +: 256] : stage[256*(j-1) +: 256];
+                    data <= select ? spill_data[256*j +: 256] : stage[256*(j-1) +: 256];
                 end
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (!rst_n)
+                    load <= 1'b0;
+                else
+                    load <= load_next;
             end
 
             grf_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (open),
+                .enable      (load),
                 .test_enable (scan_en),
                 .clk_gated   (stage_clock)
             );

@@ -364,12 +364,12 @@ module monza_grf (
     // ENGINE
     wire         fill_done_room;
     wire         advance;
-    wire         advance_stalled;
+    wire         advance_next;
     wire         request_ready;
     wire         spill_pop;
     wire [7:0]   spill_pop_slice;
     wire         spill_pop_bus;
-    wire         spill_pop_drained;
+    wire         spill_pop_next;
     wire         beat_arrive;
     wire [34:0]  spill_addr;
     wire         spill_write_offered;
@@ -429,12 +429,12 @@ module monza_grf (
         .access_bank         (access_bank),
         .access_row          (access_row),
         .advance             (advance),
-        .advance_stalled     (advance_stalled),
+        .advance_next        (advance_next),
         .request_ready       (request_ready),
         .spill_pop           (spill_pop),
         .spill_pop_slice     (spill_pop_slice),
         .spill_pop_bus       (spill_pop_bus),
-        .spill_pop_drained   (spill_pop_drained),
+        .spill_pop_next      (spill_pop_next),
         .beat_arrive         (beat_arrive),
         .spill_addr          (spill_addr),
         .spill_write_offered (spill_write_offered),
@@ -468,7 +468,7 @@ module monza_grf (
         .bus_valid           (bus_valid),
         .bus_data            (bus_data),
         .advance             (advance),
-        .advance_stalled     (advance_stalled),
+        .advance_next        (advance_next),
         .request_ready       (request_ready),
         .beat_arrive         (beat_arrive),
         .spill_addr          (spill_addr),
@@ -482,15 +482,16 @@ module monza_grf (
     );
 
     grf_spill_bus u_spill_bus (
-        .clk         (clk),
-        .rst_n       (reset_spill_bus),
-        .scan_en     (scan_en),
-        .advance     (advance),
-        .pop         (spill_pop_bus),
-        .pop_drained (spill_pop_drained),
-        .spill_data  (spill_data_slice),
-        .bus_valid   (bus_valid),
-        .bus_data    (bus_data)
+        .clk          (clk),
+        .rst_n        (reset_spill_bus),
+        .scan_en      (scan_en),
+        .advance      (advance),
+        .advance_next (advance_next),
+        .pop          (spill_pop_bus),
+        .pop_next     (spill_pop_next),
+        .spill_data   (spill_data_slice),
+        .bus_valid    (bus_valid),
+        .bus_data     (bus_data)
     );
 
     grf_fill_bus u_fill_bus (

@@ -147,11 +147,11 @@ puts "placement: $broadcast broadcast registers set midway along the slices"
 
 # SPILL POP COPIES
 # Copy k of the engine's spill pop drives only slice k's spill_pop pin, which
-# has half the period (plan, Budgets), and its input takes l1_req_ready, which
-# arrives half a period late at the east edge. A single flop there left about
-# 750 um of wire to slice 0 (run top-r12). Each copy is set midway between its
-# slice's pin and the core's east edge, just north of the slices, so that
-# the wire is shared between the two halves.
+# has half the period (plan, Budgets), and its input comes from the engine's
+# pop logic at the east end. A single flop there left about 750 um of wire to
+# slice 0 (run top-r12). Each copy is set midway between its slice's pin and
+# the core's east edge, just north of the slices, so that the wire is shared
+# between the two cycles.
 set core [$block getCoreArea]
 set pop_copies 0
 foreach inst [$block getInsts] {
@@ -170,6 +170,32 @@ if {$pop_copies != $slices} {
     exit 1
 }
 puts "placement: $pop_copies spill pop copies set between their slices and the east edge"
+
+# SLICE RETURN REGISTERS
+# The lockstep's return registers take the AND or OR of the west and the east
+# half's returns, each reduced on its own side. The placer put them east of
+# the centre, so slice 0's write completions crossed most of the strip after
+# the slice's own clock-to-output (run rel5's global route: -115.7 ps into
+# return_wdone[0]). They are set at the centre, between slices 3 and 4, just
+# north of the slices.
+set centre_west [[$block findInst u_slice[expr {$slices / 2 - 1}]] getBBox]
+set centre_east [[$block findInst u_slice[expr {$slices / 2}]] getBBox]
+set centre_x [expr {([$centre_west xMax] + [$centre_east xMin]) / 2}]
+set return_registers 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_lockstep\W+(credit_return|return_(wdone|late|high|overflow_all|overflow_any))\W} [$inst getName]]} continue
+    if {![[$inst getMaster] isSequential]} continue
+    set y [expr {round(($slices_north + ($slice_halo_rows + 6) * $row_height) * $dbu)}]
+    $inst setLocation $centre_x $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    incr return_registers
+}
+if {$return_registers != 9} {
+    puts "GRF-0815 found $return_registers slice return registers, expected 9"
+    exit 1
+}
+puts "placement: $return_registers slice return registers set at the centre of the strip"
 
 # FILL VALID
 # The fill bus's valid flag of pair j drives the fill_valid pins of slices 2j
