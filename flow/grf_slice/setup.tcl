@@ -80,6 +80,8 @@ set scan_bin 1.08                      ;# height of one serpentine pass
 
 # PLACEMENT
 set place_density_margin 0.10            ;# over the cells' share of the rows
+set pin_register_ports {lane_wb_*}       ;# their first registers stand at the pins
+set pin_register_rows 2                  ;# rows in from the core edge
 
 # CLOCK TREE
 set clock_wire_layer M5
