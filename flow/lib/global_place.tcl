@@ -36,7 +36,7 @@ puts [format "placement density %.3f for cells on %.1f%% of the rows" $density [
 set held {}
 if {[info exists pin_register_ports]} {
     set core [[ord::get_db_block] getCoreArea]
-    set inset [expr {$pin_register_rows * [[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]}]
+    set inset [expr {$pin_register_rows * [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]}]
     foreach bterm [[ord::get_db_block] getBTerms] {
         set matched 0
         foreach pattern $pin_register_ports {
