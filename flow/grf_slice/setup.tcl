@@ -80,11 +80,6 @@ set scan_bin 1.08                      ;# height of one serpentine pass
 
 # PLACEMENT
 set place_density_margin 0.10            ;# over the cells' share of the rows
-# The writeback tag's register stays with the placer: set at its pin, its
-# path through the tag lookup to the request queue lost 100 ps (trial
-# slice-t14).
-set pin_register_ports {lane_wb_data* lane_wb_mask*}   ;# their first registers stand at the pins
-set pin_register_rows 2                  ;# rows in from the core edge
 
 # CLOCK TREE
 set clock_wire_layer M5
