@@ -576,7 +576,7 @@ Cells by unit come from ``make units-grf_slice`` and ``make units-monza_grf``,
 a synthesis of the same RTL with the same mapping in which every unit is
 mapped on its own. Synthesis buffers are left out, because placement removes
 them all. Mapped alone, the units need 4,835 more cells in the slice and
-1,985 more in the top than the flow's flat netlist, whose count is given
+3,618 more in the top than the flow's flat netlist, whose count is given
 below the units, so the unit figures run high. Runs slice-r4 and top-r4
 were made before the slice's per-lane clock gates and the top's reset
 copies, from netlists of 36,514 and 27,282 cells, and their routed figures
@@ -667,18 +667,18 @@ are of that RTL.
      - 16 warp rows of 137 bits, free list, outstanding counts, row
        selects
      - 2,538
-     - 10,040
-     - 12,578
+     - 10,093
+     - 12,631
    * - spill bus
      - 256-bit segments, a stage every two slices
-     - 1,029
-     - 2,845
-     - 3,874
+     - 1,035
+     - 1,818
+     - 2,853
    * - L1 port
-     - request and response registers
-     - 588
-     - 1,626
-     - 2,214
+     - request register with two skid entries, response ready
+     - 882
+     - 2,159
+     - 3,041
    * - fill bus
      - 256-bit segments, a stage every two slices
      - 1,037
@@ -686,19 +686,19 @@ are of that RTL.
      - 2,083
    * - R2
      - decode, lookups, credit and tag checks, R3 broadcast
-     - 278
-     - 1,532
-     - 1,810
+     - 283
+     - 1,538
+     - 1,821
    * - engine
      - fill and spill sequencing, victim choice
      - 257
-     - 1,370
-     - 1,627
+     - 1,271
+     - 1,528
    * - lockstep
      - comparison of the writeback copies and slice returns
      - 457
-     - 759
-     - 1,216
+     - 764
+     - 1,221
    * - R1
      - two-entry scheduler input register
      - 197
@@ -717,14 +717,14 @@ are of that RTL.
      - 142
    * - sum of units
      -
-     - 6,607
-     - 20,613
-     - 27,220
+     - 6,912
+     - 20,084
+     - 26,996
    * - flat netlist
-     - 27,492 less 2,255 buffers and two ties
-     - 6,597
-     - 18,638
-     - 25,235
+     - 25,455 less 2,075 buffers and two ties
+     - 6,902
+     - 16,476
+     - 23,378
    * - routed
      - run top-r8, 4,904 port buffers included (run top-r4, on the RTL
        before the reset copies: 41,912)
