@@ -417,3 +417,44 @@ or test that covers it and its result.
        macros, the cells coloured by unit and the routing.
      - runs slice-r4 and top-r4; top-r12
      - pictures in ``runs/images``, the top's (top-r12) in the README
+
+
+Review of later changes to the architecture
+-------------------------------------------
+
+Each change below was reviewed by someone who had no part in it, by working
+concrete cases through the RTL and simulating them beside the previous
+version.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 28 20 16
+
+   * - id
+     - change and the cases worked
+     - finding
+     - test or run
+     - result
+   * - LA-01
+     - The spill bus advances on a decision made a cycle ahead from flops,
+       with two skid entries behind the L1 request register, per-stage
+       load and select flops, and a spill pop that no longer takes
+       ``l1_req_ready`` (commit 2b5b71e). Cases: loss, duplication and
+       order of beats under random and bursty ``l1_req_ready`` with fill
+       reads between them, skid overflow, the stage flops against the old
+       enables from reset on, clock-gate cover, throughput with the ready
+       held high and the restart after a stall.
+     - No fault. Beats, order and overflow held in 930 runs of 3,000
+       cycles beside the previous version and in eight bench runs with
+       monitors on the port, both skid entries full in up to 655 cycles of a
+       run; one beat a cycle with the ready held high; the bus restarts a
+       cycle later after a stall, with no idle cycle at L1. A bounded proof
+       of a narrowed port reached depth 14 and the full proof did not end,
+       so it is no proof. The size table of the plan still had the old L1
+       port, now corrected.
+     - bench (13 runs), coverage and mutants; the bench with the advance
+       bound relaxed to three held beats; trial top-t24's global route
+     - bench, coverage and mutants pass; 8 of the 13 bench runs fail on
+       the relaxed bound (a beat written twice). At top-t24's global route
+       the spill group stands at +231.3 ps (rel5: the advance into the
+       first stage at -119.6 ps)

@@ -186,7 +186,7 @@ adjustments of 0.25 it got 30 more rows for the capacity that they take away
 (run top-r2). The top cannot place cells over a slice, and every port needs a buffer,
 so the south strip exists only for the lane ports. ``sched_*``, ``clk`` and
 ``rst_n`` are at the middle of the north edge, ``l1_*`` along the east edge
-with the control pins between data bits 127 and 128, and each slice's
+with the control pins at its north end, beside the engine, and each slice's
 ``lane_*`` pins on the south edge directly below the slice's own lane pins,
 so the top's route from a slice to the edge is a few microns and one buffer. R1, R2 and the residency table sit in the middle of the north
 strip, the engine and the L1 registers at its east end. The R2 register's

@@ -308,13 +308,10 @@ spread_pins $north $north_pin_layer \
     [free_tracks $north_pin_layer [expr {$middle - $centre_slot}] [expr {$middle + $centre_slot}] \
         [list [expr {round($slices_north * $dbu)}] [$die yMax]] x] north
 
-# Request and response data bit by bit, with the control pins in the middle.
-# l1_req_ready enables all 256 request data registers, which stand beside
-# their pins along the whole edge. From the north end its tree took 174 ps
-# (run rel5's global route: -113.0 ps into l1_req_data[247]).
+# Control pins at the north end, then request and response data bit by bit
 proc east_key {port} {
-    if {![regexp {^l1_(req|rsp)_data\[(\d+)\]$} $port -> kind bit]} { return [list 129 $port] }
-    return [list [expr {$bit < 128 ? 1 + $bit : 2 + $bit}] [expr {$kind eq "req" ? 0 : 1}]]
+    if {![regexp {^l1_(req|rsp)_data\[(\d+)\]$} $port -> kind bit]} { return [list 0 $port] }
+    return [list [expr {1 + $bit}] [expr {$kind eq "req" ? 0 : 1}]]
 }
 set keyed {}
 foreach port $east { lappend keyed [list [east_key $port] $port] }
