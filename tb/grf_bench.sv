@@ -170,7 +170,8 @@ package grf_bench_pkg;
     function void on_posedge(port_sample_t s);
       if (trace) trace_cycle(s);
       // The scheduler's traffic is legal in every run, so no writeback may ever be lost.
-      if (s.evt_valid === 1'b1 && s.evt_data[15:12] == EV_OVERFLOW)
+      // Not checked until reset reaches the logic, because the event port still shows the registers' earlier state.
+      if (s.evt_valid === 1'b1 && s.evt_data[15:12] == EV_OVERFLOW && !(m.in_reset() && m.fall_edges < 5))
         finish_fail($sformatf("cycle %0d: %s: OVERFLOW event, a writeback was lost", m.cycle + 1, test_name));
       m.clock_edge(s);
       if (m.errors.size() > 0) finish_fail($sformatf("%s: reference model mismatch", test_name));
