@@ -5,12 +5,13 @@ Monza-GRF is handed over as one hard block, ``monza_grf``, 837.576 x
 289.980 um, with eight copies of the hardened slice ``grf_slice`` (90.720 x
 240.300 um) in one row along its south edge. It is placed once per GPU
 sub-core. The behaviour at the ports is in the interface specification.
-Neither level is signed off. The slice of run rel1 reads SIGNOFF OPEN with
-its record (setup, hold and port skew open) and SIGNOFF FAIL under the
-release bars; the top of run top-r9, built on rel1's slice in the same
-build, reads SIGNOFF OPEN (timing, clocks, slew, routing, DRC and shorts,
-each on the pending list; see the run records). Every figure below is that of those routed databases, not of a
-signed-off block.
+Neither level is signed off. Both come from run rel5, one build folder:
+the slice reads SIGNOFF OPEN with only slack open (setup -79.0 ps at SS,
+hold -13.9 ps at FF), and the top reads SIGNOFF FAIL (setup -95.5 ps at SS,
+hold -32.4 ps at FF, clock-pin slew on two flops, slew at wire buffers, and
+a gate-level check that failed on a bench fault since fixed; see the run
+records). Routing, DRC and LVS pass at both levels. Every figure below is
+that of those routed databases, not of a signed-off block.
 
 
 Hand-off views
@@ -56,16 +57,17 @@ driving cell.
      - ``manifest.txt``
      - commit of the checkout, clock insertion of each view, checksums
 
-Both levels' views were written by ``make handoff`` at commit e104643 from
-the final databases of the same build: the slice of run rel1 (built at
-commit a991426) and the top of run top-r9 (placed at commit a991426, its
-clock at 62a58f3, global route at 957e443 and detailed route, with eleven
-passes, at e104643).
+Both levels' views were written by ``make handoff`` at commit ee2f0b6 from
+the final databases of run rel5: the slice of rel4's build (commit
+d2764dc) through the setup ECO stage with its slew step, finish and views
+at ee2f0b6, and the top built on that slice from synthesis at ee2f0b6.
+The current RTL (commit ede77d4) changes the top's L1 port and spill bus;
+no view has been written from it.
 The top's Liberty takes the slice from the slice's hand-off Liberty, so it
 describes the whole block, slices included. Its LEF blocks M1 to M6 over
 every slice, since it is written from the slices' abstracts. The top's
-layout has 21 routing violations and 7 shorts, none of them joining VDD
-and VSS (run top-r9), so its GDS is not fit for tape-out; its views serve
+layout passes routing, DRC and LVS (run rel5), but its timing and slew
+misses stand, so its GDS is not fit for tape-out and its views serve
 floorplanning and timing budgets only.
 
 Caveats:
@@ -91,7 +93,7 @@ the top's hand-off netlist with its SPEF, and the block's under a chip-side
 wrapper (``tests/cases/handoff/monza_grf_wrapper.v``) with two registers on
 the scheduler channel. Each Liberty corner is read, its pins are compared
 with the LEF, and a path through the block must arrive later at SS than at TT
-and at TT than at FF. Result on the views of rel1 and top-r9:
+and at TT than at FF. Result on the views of rel5:
 
 .. list-table::
    :header-rows: 1
@@ -103,11 +105,11 @@ and at TT than at FF. Result on the views of rel1 and top-r9:
    * - slice under the top's netlist
      - 891 signal pins, equal
      - ``u_slice0/lane_opnd_data[0]``
-     - 1028.8 / 779.8 / 635.4
+     - 974.0 / 738.4 / 604.1
    * - block under the wrapper
      - 4,935 signal pins, equal
      - ``u_grf/sched_req_ready``
-     - 1010.5 / 745.0 / 589.9
+     - 926.2 / 682.7 / 542.8
 
 Not checked: the GDS against the LEF, the netlists against the GDS (the
 sign-off's LVS covers the top), placement of the block's LEF in a chip
@@ -127,30 +129,29 @@ derates:
    :header-rows: 1
 
    * - corner
-     - block, rising edge (ps), top-r9
-     - slice alone, rising edge (ps), rel1
+     - block, rising edge (ps), rel5
+     - slice alone, rising edge (ps), rel5
    * - SS
-     - 709.6 to 918.8
-     - 263.4 to 402.6
+     - 689.7 to 882.1
+     - 281.7 to 357.8
    * - TT
-     - 543.2 to 676.9
-     - 201.3 to 323.3
+     - 523.0 to 698.2
+     - 211.3 to 295.7
    * - FF
-     - 415.3 to 567.5
-     - 165.4 to 276.5
+     - 426.5 to 595.7
+     - 170.6 to 261.7
 
 The mean arrival at the slice's registers, which the top's clock balance
-aims at, is 335.5 ps (SS), 260.7 ps (TT) and 217.2 ps (FF) in rel1.
+aims at, is 338.0 ps (SS), 262.5 ps (TT) and 219.1 ps (FF) in rel5.
 
 The top gives each slice its clock early, by about the slice's own insertion,
 so that slice and top registers see the edge together. At SS without
-derates (run top-r8, ``make level-report`` and ``make flat-timing``) the
-top's 6,602 registers see the edge at 738.1 to 919.1 ps (mean 807.9), the
-slices' ``clk`` pins at 456.3 to 464.0 ps, and the slices' registers land
--16.3 to -8.3 ps from the top's mean. At FF the slice pins are at 286.3 to
-291.9 ps, the top's registers average 468.3 ps, and the slices' registers
-land +34.9 to +40.7 ps after them, over the limit of 30 ps; that lateness
-gives the hold misses at the lane writeback inputs.
+derates (run rel5, ``make level-report`` and ``make flat-timing``) the
+top's 6,610 registers see the edge at 738.5 to 882.1 ps (mean 770.5), and
+the slices' registers land -15.5 to -6.5 ps from the top's mean. At FF the
+top's registers average 470.9 ps and the slices' registers land +8.6 to
++14.1 ps after them, within the limit of 30 ps (run top-r8: +34.9 to +40.7
+ps).
 
 
 Reset
@@ -206,10 +207,11 @@ each corner. Each port has one buffer inside the block.
      - ``rst_n`` at most 455 to the synchronizer
 
 In ``shift`` every port has half the 5 ns period. Every minimum delay is 0.
-Run top-r9 misses at the ports: lane writeback hold by up to 54.7 ps at FF
-into the slices, and port skew of 69.8 ps at SS on the writeback tap
-registers, which the tree clocks 70 ps before the top's mean. The lane
-outputs meet setup (+58.8 ps at SS in the flow's final report).
+Run rel5 misses at the ports: hold by up to 3.8 ps at SS on the lane
+writeback tags into their tap registers, and setup on the lane writeback
+valid inputs fed through to the slices behind hold cells (-90.0 ps at SS in
+the flow's final report). Port skew passes (32.0 ps against 45.5), and the
+lane outputs meet setup (+111.3 ps at SS in the flow's final report).
 
 
 Scan
@@ -219,12 +221,11 @@ Scan
 high takes ``rst_n`` around the reset synchronizer, whose two flops stay out
 of the chains. There are 36 chains from ``scan_in[k]`` to ``scan_out[k]``:
 chains 4s to 4s+3 run through slice s, 1,824 flops each, and chains 32 to 35
-through the top, 1,650 flops each. The flops of each chain are stitched by
+through the top, 1,652 flops each (run rel5). The flops of each chain are stitched by
 location and listed in order in ``LEVEL_scan_chains.rpt``. Every chain was
 flushed in simulation on the final netlists of runs rel1 (slice) and top-r8
 (``make scan-flush-monza_grf``, all 36 chains, the slice's netlist in every
-slice). Run top-r9's netlist is top-r8's, since both come from one global
-route.
+slice). The flush was not run on rel5's netlists.
 
 
 Power
@@ -235,9 +236,9 @@ straps in the slice's LEF. Each rail's bumps stand on M9 on a square grid of
 a third of the slice pitch (33.84 um), VSS offset by half a pitch both ways,
 so that every slice sees the same bumps. The 2% static IR drop per rail
 is shared between the levels: 0.5% for the slice and 1.5% for the top. Run
-rel1 measured 0.25% (VDD) and 0.31% (VSS) in the slice, and the sign-offs of
-runs top-r8 and top-r9 measured 0.84% (VDD) and 0.85% (VSS) over the whole block, both
-worst inside slice 0, with each slice at its own run's power.
+rel4 measured 0.30% on the worst rail in the slice, and the sign-off of run
+rel5 0.85% on the worst rail over the whole block, with each slice at its
+own run's power.
 
 
 Layers

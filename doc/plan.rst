@@ -374,9 +374,10 @@ route it missed the first stage, at the west end, by 119.6 ps, and
 ``l1_req_ready`` missed spill pop copy 0 by 116.5 ps in trial top-t23.
 
 Full scan with mux-D flops (``SDFHx1``, swapped in after the floorplan since
-synthesis maps to ``DFFHQNx1``). Each slice has four chains of 1,687 to
-1,688 flops, brought to the top's ``scan_in[31:0]`` and ``scan_out[31:0]``, and the
-top has four chains of its own on bits 32 to 35 (1,648 to 1,649 flops). Every chain is flushed in
+synthesis maps to ``DFFHQNx1``). Each slice has four chains of 1,824
+flops, brought to the top's ``scan_in[31:0]`` and ``scan_out[31:0]``, and the
+top has four chains of its own on bits 32 to 35 (1,652 flops each in run
+rel5). Every chain is flushed in
 simulation on each level's netlist.
 
 
