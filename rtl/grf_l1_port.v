@@ -106,7 +106,7 @@ module grf_l1_port (
     // Every arriving beat is written into the entry at skid_write, which becomes valid
     // only if the request register does not take the beat. The gates open on flops:
     // skid_held is a copy of skid_any that drives nothing else (keep stops synthesis
-    // from merging them), and l1_req_ready only selects the request data.
+    // from merging them), and l1_req_ready only enables the request data.
     reg  skid_held;
     wire request_clock;
     wire [1:0] skid_clock;
@@ -150,19 +150,9 @@ module grf_l1_port (
         end
     endgenerate
 
-    // Both next values of the request data are prepared from flops, and
-    // l1_req_ready selects one at each register. keep holds the two apart, so
-    // that synthesis does not fold the ready back into a shared load enable
-    // ahead of the 256 registers (trial top-t24: -151.5 ps into l1_req_data).
-    wire [255:0] data_offered = skid_any ? (skid_read ? skid_data[511:256] : skid_data[255:0]) : bus_data;
-    (* keep *) wire [255:0] data_drained;
-    (* keep *) wire [255:0] data_stalled;
-
-    assign data_drained = spill_offered ? data_offered : l1_req_data;
-    assign data_stalled = (~l1_req_valid & spill_offered) ? data_offered : l1_req_data;
-
     always @(posedge request_clock) begin
-        l1_req_data <= l1_req_ready ? data_drained : data_stalled;
+        if (take)
+            l1_req_data <= skid_any ? (skid_read ? skid_data[511:256] : skid_data[255:0]) : bus_data;
     end
 
     assign response_take = l1_rsp_valid & l1_rsp_ready;
