@@ -61,7 +61,7 @@ Both levels' views were written by ``make handoff`` at commit ee2f0b6 from
 the final databases of run rel5: the slice of rel4's build (commit
 d2764dc) through the setup ECO stage with its slew step, finish and views
 at ee2f0b6, and the top built on that slice from synthesis at ee2f0b6.
-The current RTL (commit ede77d4) changes the top's L1 port and spill bus;
+The current RTL (commit 2b5b71e) changes the top's L1 port and spill bus;
 no view has been written from it.
 The top's Liberty takes the slice from the slice's hand-off Liberty, so it
 describes the whole block, slices included. Its LEF blocks M1 to M6 over
