@@ -223,9 +223,9 @@ of the chains. There are 36 chains from ``scan_in[k]`` to ``scan_out[k]``:
 chains 4s to 4s+3 run through slice s, 1,824 flops each, and chains 32 to 35
 through the top, 1,652 flops each (run rel5). The flops of each chain are stitched by
 location and listed in order in ``LEVEL_scan_chains.rpt``. Every chain was
-flushed in simulation on the final netlists of runs rel1 (slice) and top-r8
-(``make scan-flush-monza_grf``, all 36 chains, the slice's netlist in every
-slice). The flush was not run on rel5's netlists.
+flushed in simulation on the final netlists of run rel5 (``make
+scan-flush-grf_slice`` and ``make scan-flush-monza_grf``, all 36 chains,
+the slice's netlist in every slice).
 
 
 Power
