@@ -60,7 +60,7 @@ module grf_issue (
     // SLICE RETURNS
     input              credit_return,      // every slice returned a credit
     input              high_seen,
-    input      [3:0]   write_done,         // every slice wrote a buffered write of bank k
+    input      [3:0]   write_return,       // every slice wrote a buffered write of bank k
     input              wb_valid,
     input      [4:0]   wb_tag,
     input              overflow_all,
@@ -151,7 +151,7 @@ module grf_issue (
     // write is done in all slices, so that a writeback can never find a buffer full.
     reg  [4:0] writes_in_flight;
 
-    wire [2:0] writes_done = {2'd0, write_done[0]} + {2'd0, write_done[1]} + {2'd0, write_done[2]} + {2'd0, write_done[3]};
+    wire [2:0] writes_done = {2'd0, write_return[0]} + {2'd0, write_return[1]} + {2'd0, write_return[2]} + {2'd0, write_return[3]};
     wire       entry_free = (writes_in_flight + {4'd0, commit_write}) < 5'd16;
 
     wire hold = alloc_active | (reads & ~credit_free) | (writes & high_seen) | (writes & ~entry_free);

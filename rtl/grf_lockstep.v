@@ -27,6 +27,7 @@ module grf_lockstep (
     output reg         credit_return,      // every slice returned a credit
     output reg         read_done,
     output reg [3:0]   read_done_warp,
+    output     [3:0]   write_return,       // every slice wrote a buffered write of bank k
     output reg [3:0]   write_done,
     output reg [15:0]  write_done_warp,
     output             late_seen,
@@ -103,6 +104,7 @@ module grf_lockstep (
         end
     end
 
+    assign write_return = return_wdone;
     assign late_seen = return_late;
     assign high_seen = return_high;
     assign overflow_all = return_overflow_all;

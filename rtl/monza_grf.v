@@ -174,6 +174,7 @@ module monza_grf (
 
     wire         credit_return;
     wire         high_seen;
+    wire [3:0]   write_return;
     wire [3:0]   write_done;
     wire         wb_valid;
     wire [4:0]   wb_tag;
@@ -247,7 +248,7 @@ module monza_grf (
         .access_row          (access_row),
         .credit_return       (credit_return),
         .high_seen           (high_seen),
-        .write_done          (write_done),
+        .write_return        (write_return),
         .wb_valid            (wb_valid),
         .wb_tag              (wb_tag),
         .overflow_all        (overflow_all),
@@ -578,6 +579,7 @@ module monza_grf (
         .credit_return      (credit_return),
         .read_done          (read_done),
         .read_done_warp     (read_done_warp),
+        .write_return       (write_return),
         .write_done         (write_done),
         .write_done_warp    (write_done_warp),
         .late_seen          (late_seen),

@@ -1452,19 +1452,26 @@ package grf_bench_pkg;
 
     // A buffered write that only the west slices got delays some of their reads of its
     // bank, so they return those reads' credits in other cycles than the east slices do.
-    // The top never takes back such a credit, and the same burst of reads then takes longer.
+    // The top never takes back such a credit. Each round loses one, and once fewer than
+    // seven are left the same burst of reads takes longer.
     task case_lost_credits();
       int span_before;
       int span_after;
       test_name = "credits returned out of step are lost";
       read_burst(span_before);
       wait_quiet();
-      wb_manual[2] = 1;
-      send(pkt_issue(0, 2, 0, 3'b000, 0, 0, 0, 1, 4));
-      wait_quiet_except_tags();
-      wb_plan.push_back('{at: m.cycle + 6, valid: 8'h0f, tag: {8{5'd2}}, mask: '1, data: rnd_row()});
-      for (int i = 0; i < 16; i++) send(pkt_issue(0, 8 + i, 0, 3'b001, 8 * (i % 4), 0, 0, 0, 0));
-      cycles(100);
+      for (int round = 0; round < CREDITS - 6; round++) begin
+        wb_manual[2 + round] = 1;
+        send(pkt_issue(0, 2 + round, 0, 3'b000, 0, 0, 0, 1, 4));
+        // The model stops counting operands after the first mismatch.
+        if (round == 0)
+          wait_quiet_except_tags();
+        else
+          cycles(40);
+        wb_plan.push_back('{at: m.cycle + 6, valid: 8'h0f, tag: {8{5'(2 + round)}}, mask: '1, data: rnd_row()});
+        for (int i = 0; i < 16; i++) send(pkt_issue(0, 8 + i, 0, 3'b001, 8 * (i % 4), 0, 0, 0, 0));
+        cycles(100);
+      end
       read_burst(span_after);
       check(count_events(ev_word(EV_WB_MISMATCH, 0, 8'hf0)) > 0, "no WB_MISMATCH with slice map f0");
       check(span_after > span_before,

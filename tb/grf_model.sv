@@ -207,7 +207,7 @@ package grf_model_pkg;
     // LATENCIES THE INTERFACE LEAVES OPEN
     int credit_lat   = 2;   // lane_opnd cycle to the credit being free in R2
     int high_lat     = 1;   // buffer count cycle to the R2 hold
-    int done_lat     = 4;   // write grant cycle to its entry being free in R2
+    int done_lat     = 3;   // write grant cycle to its entry being free in R2
     int late_lat     = 2;   // late collector cycle to sched_req_ready low
     int write_age    = 2;   // cycles in the buffer before a write wins over reads
     bit step2_new    = 1;   // the read allocated this cycle counts as holding a collector
