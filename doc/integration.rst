@@ -284,7 +284,10 @@ Lanes:
   every cycle. A difference is reported as WB_MISMATCH.
 * A writeback is presented at the earliest two cycles after its ISSUE passed
   R2 (three cycles after acceptance unless R1 held the packet), once per
-  ISSUE with a destination.
+  ISSUE with a destination. An ISSUE with only a destination shows no sign
+  of its own when it passes R2. R2 takes packets in order, so it has passed
+  once a read accepted after it has sent its operands, or once a packet
+  accepted after it has had its event.
 * R2 holds ISSUEs with a destination while 16 writes are in flight, counted
   from R2 until the write is in the array. The block keeps 0.8 instructions
   a cycle only while a result comes back at most six cycles after its

@@ -155,7 +155,8 @@ spill base is 0 and the threshold 128.
 An ISSUE with at least one valid source is a *read*. It takes a slot in every
 slice, reads its sources and sends them to the lanes with its tag. An ISSUE
 with a valid destination also records the destination under its tag for the
-writeback. An ISSUE with neither is dropped.
+writeback. An ISSUE with neither is dropped without an event, in replay mode
+too, and its restart bit has no effect.
 
 
 Events
@@ -212,7 +213,8 @@ Events of codes 1 and 3 to 6 leave in the order of the packets that caused
 them. FILL_DONE events leave in the order of the WAKEs. The order between these two
 groups, and of the error codes 7 to 10 against all others, is free. An error
 code that occurs again before its event has left is merged into that event,
-which keeps the first payload.
+which keeps the first payload. For this rule, a writeback presented in cycle t
+raises WB_FREE_TAG in cycle t+2 and WB_MISMATCH in cycle t+5.
 
 
 Issue and operand timing
@@ -269,27 +271,29 @@ eight tags.
 Collectors and dispatch
 -----------------------
 
-Each slice has ``COLLECTORS`` collectors (3) and a request queue of four. A read
+Each slice has ``COLLECTORS`` collectors (4) and a request queue of four. A read
 that reaches R4 takes a free collector if the queue is empty; otherwise it joins
 the queue, and the queue's oldest entry takes the first collector that frees.
 At most one collector is allocated per cycle. A collector is freed in the cycle
 in which it is dispatched, and can be allocated again in the next cycle.
 
-*Age order.* Reads are ordered by the cycle in which they were accepted. Older
-means accepted earlier.
+*Age order.* Reads are ordered by the cycle in which they passed R2, which is
+their order of acceptance. Older means earlier in R2.
 
 *Dispatch* (R6 of cycle n). A collector is complete once all its operand
 registers hold their data. Among the complete collectors, the one whose read
-was accepted in cycle n-5 (the *on-time* one) is dispatched. If there is none,
+passed R2 in cycle n-4 (the *on-time* one) is dispatched. If there is none,
 the oldest complete collector is dispatched. At most one collector is
 dispatched per cycle.
 
-*Late flag.* A collector that is complete in cycle n and whose read was
-accepted in cycle n-9 or earlier is *late*. Two cycles after a collector
-becomes late, the top holds ``sched_req_ready`` low for one cycle, and then
-not again for at least the next seven cycles. The cycle without a transfer leaves a dispatch cycle without an
-on-time collector five cycles later, so a stream of conflict-free reads can
-never starve a late one.
+*Late flag.* A collector that is complete in cycle n and whose read passed R2
+in cycle n-8 or earlier is *late*. A collector late in cycle n makes the top
+hold ``sched_req_ready`` low in cycle n+2, unless the late flag already held
+it low in one of the seven cycles before. While a late collector remains, the
+top holds ``sched_req_ready`` low for one cycle in every eight. In a stream of
+conflict-free reads, the cycle without a transfer leaves the next R2 cycle
+without a read, and the dispatch cycle four cycles after it without an
+on-time collector, so the stream can never starve a late one.
 
 
 Bank arbitration
@@ -300,9 +304,10 @@ goes to the first of these that exists:
 
 1. The engine's access to this bank carried in R3.
 2. If the oldest buffered write to this bank has waited two cycles or more in
-   the buffer: when a source of an older read (in a collector or the queue) is
-   still unread at the same register, the oldest such source whose read holds
-   a collector or is given one in this cycle; otherwise the write.
+   the buffer (from cycle t+4 for a writeback presented in cycle t): when a
+   source of an older read (in a collector or the queue) is still unread at
+   the same register, the oldest such source whose read holds a collector or
+   is given one in this cycle; otherwise the write.
 3. The unread sources of collectors in this bank, oldest read first; within a
    read, the lowest source number. A source that waits for a buffered write
    (see Writeback) is not a candidate. The read being allocated in this cycle
@@ -339,7 +344,10 @@ A writeback presented in cycle t:
 A writeback whose tag is not held is dropped in every slice and reported as
 WB_FREE_TAG. The writeback of an ISSUE may be presented at the earliest two
 cycles after the ISSUE passed R2, which is cycle c+3 for a packet accepted in
-cycle c that R1 did not hold.
+cycle c that R1 did not hold. An ISSUE with only a destination shows no sign
+of its own at the ports when it passes R2. R2 takes packets in order, so an
+ISSUE has passed R2 once a read accepted after it has sent its operands, or
+once a packet accepted after it has had its event.
 
 A source of a read that was in R2 in cycle k waits for every buffered write
 to its register that was presented in cycle k or earlier. A buffered write
@@ -375,11 +383,11 @@ unless it holds it:
   held 8 or more buffered writes;
 * an ISSUE with a destination, while 16 writes are counted. A write is
   counted from the cycle after its ISSUE passes R2, and a write that the
-  slices' banks grant in cycle n is no longer counted by R2 in cycle n+4;
+  slices' banks grant in cycle n is no longer counted by R2 in cycle n+3;
 * any packet, while an ALLOC is still assigning blocks: the packet after an
   ALLOC of n blocks reaches R2 n + 1 cycles after the ALLOC did.
 
-*Credits.* The top has ``COLLECTORS + 4`` credits (7), one for each slot of a
+*Credits.* The top has ``COLLECTORS + 4`` credits (8), one for each slot of a
 slice. A read that passes R2 takes one. Each slice returns it when it
 dispatches the read, and the top takes it back when all eight slices have
 returned it. A credit returned with operands leaving in cycle d can be taken
@@ -390,7 +398,7 @@ The top takes a credit back only in a cycle in which all eight slices return
 one. Slices out of step after a WB_MISMATCH can return a read's credit in
 different cycles, and that credit is then lost until reset (SLICE_MISMATCH
 reports the difference). The block reads more slowly after such a loss, and
-passes no read once all seven credits are lost.
+passes no read once all eight credits are lost.
 
 
 Residency, replay and the spill-fill engine
@@ -414,7 +422,7 @@ in the spill area or on their way there or back).
        blocks, block 0 in the lowest; their contents are undefined. Else
        ALLOC_REFUSED. A freeing warp also gets ALLOC_REFUSED.
    * - SLEEP w
-     - awake, FILL_DONE sent (or allocated since)
+     - awake, FILL_DONE queued (or allocated since)
      - the warp sleeps; its resident blocks may be spilled
    * - WAKE w
      - asleep
@@ -423,7 +431,7 @@ in the spill area or on their way there or back).
        when all its blocks are resident, at once if none is away. Else
        WAKE_REFUSED.
    * - FREE w
-     - awake with FILL_DONE sent (or allocated since), or asleep
+     - awake with FILL_DONE queued (or allocated since), or asleep
      - the warp is freeing; once it has no read and no write outstanding and
        no spill or fill in progress, its physical blocks return to the free
        list and it is free
@@ -432,6 +440,11 @@ in the spill area or on their way there or back).
      - sets the spill base and threshold
 
 A packet for a warp in another state is answered with ILLEGAL and dropped.
+A SLEEP or FREE sent after FILL_DONE arrives always finds it queued. After a
+WAKE that finds no block away, a SLEEP or FREE in R2 finds FILL_DONE queued
+from the cycle after the WAKE's R2 cycle, one cycle before the event enters
+the queue. The scheduler sends no ISSUE for a warp between its FREE and its
+next accepted ALLOC.
 
 *Fit rule.* Let F be the free physical blocks, V the physical blocks held by
 asleep and freeing warps together with every block whose spill has started
@@ -482,12 +495,18 @@ block. A fill reads the 32 beats, writes the eight registers in all slices,
 and makes the block resident. The engine uses at most one bank of each slice
 in any eight cycles, and its accesses win arbitration.
 
+Whether a WAKE or FREE of an asleep warp finds a block resident or already
+spilling is free. After a WAKE the events report the outcome (REPLAY for an
+ISSUE that names the block, and FILL_DONE once it is filled). A FREE has no
+event, and its release waits for the spill to end. The release and the events
+have no fixed latency. An ALLOC that gets ALLOC_REFUSED may be sent again.
+
 *Spill area.* Register r of warp w, lanes 8j to 8j+7, is the beat at byte
 address ``base + w * 16384 + r[6:3] * 1024 + r[2:0] * 128 + j * 32``, with
 lane 8j+i in bits ``[32i+31:32i]``. Beats of one block may be written and read
 in any order. A SETUP that moves the spill base while a block is away loses
-that block's data, so the scheduler changes the base only while no block is
-away.
+that block's data. The base may be changed while no warp is asleep and every
+WAKE has had its FILL_DONE.
 
 
 L1 port
@@ -496,8 +515,10 @@ L1 port
 The engine sends spill writes (``l1_req_write`` high, 256 data bits) and fill
 reads. The L1 partition answers every read with one beat on ``l1_rsp_*`` in
 request order and serves requests in order, so that a fill read after a spill
-write of the same beat returns the written data. ``l1_rsp_ready`` is low while
-the engine has no room for a beat.
+write of the same beat returns the written data. Once raised,
+``l1_req_valid`` stays high and ``l1_req_write``, ``l1_req_addr`` and
+``l1_req_data`` stay unchanged until the cycle of the transfer or a reset.
+``l1_rsp_ready`` is low while the engine has no room for a beat.
 
 The L1 partition must be reset with the block. From the first rising edge at
 which ``rst_n`` is low until the block leaves reset, it accepts no request,
