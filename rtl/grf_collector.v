@@ -50,7 +50,7 @@ module grf_collector (
     reg  [2:0]  pending;       // sources still to be granted
     reg  [2:0]  same;          // bit 0: sources 0 and 1, bit 1: 0 and 2, bit 2: 1 and 2
     reg  [47:0] wait_mask;     // buffered writes each source waits for
-    reg  [3:0]  age;           // cycles since acceptance, held at 9
+    reg  [3:0]  age;           // cycles since R2 plus one, held at 9
     reg  [11:0] load_select;   // bank of each operand register loading in R5
 
     // RECORD

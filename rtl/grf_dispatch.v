@@ -32,7 +32,7 @@ module grf_dispatch #(
     integer n;
 
     // SELECTION
-    // A read accepted five cycles ago goes first. A late read therefore never delays one without a conflict.
+    // A read that passed R2 four cycles ago goes first. A late read therefore never delays one without a conflict.
     wire [COLLECTORS-1:0] oldest;
 
     generate
