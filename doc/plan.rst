@@ -411,8 +411,10 @@ Budgets
        skew, for the wire down the channel and the crossbar
    * - credits
      - ``COLLECTORS`` + 4 = 7
-     - the loop from R2 to the slices' dispatch and back is seven cycles,
-       and 0.8 reads a cycle need at least six slots
+     - the loop from R2 to the slices' dispatch and back is six cycles (R2
+       takes a returned credit in the cycle after the operands leave), so
+       0.8 reads a cycle need five slots and two are spare for reads that
+       wait behind another access of their bank
    * - IR drop per rail
      - slice 0.5%, top 1.5%
      - the drops add, so the 2% is shared
@@ -450,7 +452,7 @@ R2 therefore counts the writes in flight, W:
 
 * an ISSUE with a destination adds one to W in the cycle after it passes R2;
 * a write leaves W when all eight slices return ``credit_wdone`` for it, which
-  R2 sees four cycles after the bank grant;
+  R2 sees three cycles after the bank grant;
 * R2 holds an ISSUE with a destination while W, with the one that passed in
   the last cycle, is 16.
 
@@ -463,8 +465,8 @@ high and holds destinations but loses nothing, and SLICE_MISMATCH reports it.
 
 The price is the time that a write stays in W. In the sustained workload an
 ISSUE passes R2 in c+1, its writeback comes in c+7, the bank writes it between
-c+9 and c+11, and R2 drops it four cycles later, about 12 cycles in all. At
-0.8 writes a cycle that is about 10 writes in flight. R2 never holds the
+c+9 and c+11, and R2 drops it three cycles later, about 11 cycles in all. At
+0.8 writes a cycle that is about 9 writes in flight. R2 never holds the
 workload for an entry, and it still takes 1,002 cycles per 1,000
 instructions. Each cycle that the lanes take beyond the cycle after the
 operands adds 0.8 writes in flight. The workload with ``+lane_delay=N``
