@@ -9,9 +9,339 @@ package grf_bench_pkg;
 
   import grf_model_pkg::*;
 
+  // READ LATENCY AT THE PORTS
+  // A read is timed when the packets and writebacks sent before it, and the operands of
+  // older reads, rule out every conflict that the interface specification lists. Its own
+  // operands play no part in that decision, which is taken five cycles after its acceptance.
+  typedef class grf_write;
+
+  class grf_sent;
+    int       accept;
+    int       kind;
+    bit       read;
+    bit       has_dst;
+    int       warp;
+    int       tag;
+    bit [2:0] src_valid;
+    int       src_reg [3];
+    int       blocks;        // of an ALLOC
+    int       r2;            // latest cycle in which it can have passed R2, -1 while unknown
+    bit       r2_by_holds;   // r2 follows from the packets ahead and R2's holds
+    grf_sent  proof;         // else the read whose operands gave r2
+    int       left;          // cycle of lane_opnd with its tag, -1 before
+    bit       dropped;
+    bit       judged;
+    bit       free;          // no conflict possible
+    bit       timed;
+    grf_write write;
+  endclass
+
+  class grf_write;
+    int      presented;
+    int      warp;
+    int      reg_num;
+    int      bank;
+    grf_sent blockers [$];   // older reads of the same register
+    int      floor;          // first cycle after the engine was last busy
+    bit      disturbed;      // the engine was busy before the grant could be shown
+    int      bound;          // latest cycle of the bank grant, -1 while unknown
+  endclass
+
+  class grf_read_latency;
+
+    grf_sent  sent [$];
+    grf_write writes [$];
+    int       bank_floor [4];   // bound of the last write dropped from the list, by bank
+    int       head_r2;          // the same for the last packet dropped from the list
+    int       head_blocks;
+    int       last_busy;        // last cycle in which the engine could take a bank
+    bit       broken;
+    int       counted;
+    int       longest;
+
+    function new();
+      counted = 0;
+      longest = 0;
+      clear();
+    endfunction
+
+    function void clear();
+      sent.delete();
+      writes.delete();
+      foreach (bank_floor[b]) bank_floor[b] = -100;
+      head_r2 = -100;
+      head_blocks = 0;
+      last_busy = -100;
+      broken = 0;
+    endfunction
+
+    // Bank grants. An aged write wins over every read but an older one of its register, so
+    // it is granted by four cycles after its writeback, after the write ahead of it in its
+    // bank and after the reads of its register that were in R2 before it.
+    function int write_bound(int i);
+      grf_write w;
+      int bound;
+      w = writes[i];
+      if (w.disturbed) return -1;
+      bound = w.presented + 4;
+      if (bound < w.floor) bound = w.floor;
+      foreach (w.blockers[j]) begin
+        if (w.blockers[j].dropped) continue;
+        if (w.blockers[j].left < 0) return -1;
+        if (bound < w.blockers[j].left - 2) bound = w.blockers[j].left - 2;
+      end
+      for (int j = i - 1; j >= -1; j--) begin
+        int ahead;
+        if (j >= 0 && writes[j].bank != w.bank) continue;
+        ahead = j >= 0 ? writes[j].bound : bank_floor[w.bank];
+        if (ahead < 0 && j >= 0) return -1;
+        if (bound < ahead + 1) bound = ahead + 1;
+        break;
+      end
+      return bound;
+    endfunction
+
+    // R2 holds packet i in cycle k unless this shows otherwise
+    function bit may_hold(int i, int k);
+      grf_sent p;
+      int used;
+      p = sent[i];
+      if (p.kind != K_ISSUE) return 0;
+      if (p.read) begin
+        used = 0;
+        for (int j = 0; j < i; j++)
+          if (sent[j].read && !sent[j].dropped && (sent[j].left < 0 || sent[j].left > k - 2)) used++;
+        if (used >= CREDITS) return 1;
+      end
+      if (p.has_dst) begin
+        int buffered;
+        buffered = 0;
+        foreach (writes[j])
+          if (writes[j].presented <= k - 3 && (writes[j].bound < 0 || writes[j].bound >= k - 1)) buffered++;
+        if (buffered >= HIGH_MARK) return 1;
+        used = 0;
+        for (int j = 0; j < i; j++)
+          if (sent[j].has_dst && !sent[j].dropped &&
+              (sent[j].write == null || sent[j].write.bound < 0 || sent[j].write.bound + 4 > k)) used++;
+        if (used >= WBUF_DEPTH) return 1;
+      end
+      return 0;
+    endfunction
+
+    function bit find_r2(int i, int n);
+      int start;
+      start = sent[i].accept + 1;
+      if (i > 0) begin
+        if (start < sent[i-1].r2 + 1) start = sent[i-1].r2 + 1;
+        if (sent[i-1].kind == K_ALLOC && start < sent[i-1].r2 + sent[i-1].blocks + 1)
+          start = sent[i-1].r2 + sent[i-1].blocks + 1;
+      end else begin
+        if (start < head_r2 + 1) start = head_r2 + 1;
+        if (start < head_r2 + head_blocks + 1) start = head_r2 + head_blocks + 1;
+      end
+      if (start < n - 32) start = n - 32;
+      for (int k = start; k <= n; k++)
+        if (!may_hold(i, k)) begin
+          sent[i].r2 = k;
+          sent[i].r2_by_holds = 1;
+          return 1;
+        end
+      return 0;
+    endfunction
+
+    function void judge(int i);
+      grf_sent x;
+      int c;
+      bit [3:0] banks;
+      int occupied;
+      x = sent[i];
+      x.judged = 1;
+      c = x.accept;
+      if (broken || last_busy >= c) return;
+      if (x.r2 != c + 1 || !x.r2_by_holds) return;
+
+      // its own sources
+      banks = 0;
+      for (int k = 0; k < 3; k++) begin
+        if (!x.src_valid[k]) continue;
+        for (int j = 0; j < k; j++)
+          if (x.src_valid[j] && x.src_reg[j] != x.src_reg[k] &&
+              bank_of(x.warp, x.src_reg[j]) == bank_of(x.warp, x.src_reg[k])) return;
+        banks[bank_of(x.warp, x.src_reg[k])] = 1;
+      end
+
+      // older packets: R1 empty, a free collector in R4 and no older source in its banks
+      occupied = 0;
+      for (int j = 0; j < i; j++) begin
+        grf_sent q;
+        q = sent[j];
+        if (q.proof == x || q.r2 < 0 || q.r2 > c) return;
+        if (!q.read || q.dropped) continue;
+        if (q.left < 0 || q.left > c + 3) occupied++;
+        if (q.left < 0 || q.left > c + 5)
+          for (int k = 0; k < 3; k++)
+            if (q.src_valid[k] && banks[bank_of(q.warp, q.src_reg[k])]) return;
+      end
+      if (occupied >= COLLECTORS) return;
+
+      // buffered writes: aged ones in its banks, and any to its registers that it must wait for
+      foreach (writes[j]) begin
+        grf_write w;
+        w = writes[j];
+        if (w.presented > c + 1) continue;
+        if (w.bound >= 0 && w.bound <= c + 2) continue;
+        if (w.presented <= c - 1 && banks[w.bank]) return;
+        if (w.warp == x.warp)
+          for (int k = 0; k < 3; k++)
+            if (x.src_valid[k] && x.src_reg[k] == w.reg_num) return;
+      end
+      x.free = 1;
+      counted++;
+    endfunction
+
+    // One clock edge, after the model has taken it. Returns why a timed read failed.
+    function string sample(port_sample_t s, grf_model m);
+      int n;
+      string why;
+      n = m.cycle;
+      why = "";
+      if (!m.running || s.rst_low === 1'b1) begin
+        clear();
+        m.dropped_issues.delete();
+        return "";
+      end
+      if (m.broken) broken = 1;
+
+      // engine
+      if (!m.settled()) begin
+        last_busy = n;
+        foreach (writes[i])
+          if (writes[i].bound < 0 || writes[i].bound >= n) writes[i].disturbed = 1;
+      end else
+        foreach (writes[i])
+          if (writes[i].disturbed) begin
+            writes[i].disturbed = 0;
+            if (writes[i].floor < n) writes[i].floor = n;
+          end
+
+      // ISSUEs that R2 dropped
+      while (m.dropped_issues.size() > 0) begin
+        int a;
+        a = m.dropped_issues.pop_front();
+        foreach (sent[i]) if (sent[i].accept == a) sent[i].dropped = 1;
+      end
+
+      // operands, which also show that every packet up to their read has passed R2
+      if (s.opnd_valid === 8'hff && s.opnd_tag === {8{s.opnd_tag[4:0]}}) begin
+        int x;
+        x = -1;
+        for (int i = 0; i < sent.size() && x < 0; i++)
+          if (sent[i].read && !sent[i].dropped && sent[i].left < 0 && sent[i].tag == s.opnd_tag[4:0]) x = i;
+        if (x >= 0) begin
+          sent[x].left = n;
+          for (int i = 0; i <= x; i++)
+            if (sent[i].r2 < 0) begin
+              sent[i].r2 = n - 5;
+              sent[i].proof = sent[x];
+            end
+        end
+      end
+
+      // writebacks to a held tag
+      if (s.wb_valid === 8'hff && s.wb_tag === {8{s.wb_tag[4:0]}} && m.dst[s.wb_tag[4:0]].released == n) begin
+        grf_write w;
+        int t;
+        bit owner;
+        t = s.wb_tag[4:0];
+        w = new();
+        w.presented = n;
+        w.warp = m.stag_warp[t];
+        w.reg_num = m.stag_reg[t];
+        w.bank = bank_of(w.warp, w.reg_num);
+        w.floor = -100;
+        w.disturbed = last_busy == n;
+        w.bound = -1;
+        owner = 0;
+        foreach (sent[i]) begin
+          grf_sent q;
+          q = sent[i];
+          if (q.read && !q.dropped && q.left < 0 && q.accept <= n - 2 && q.warp == w.warp &&
+              ((q.src_valid[0] && q.src_reg[0] == w.reg_num) || (q.src_valid[1] && q.src_reg[1] == w.reg_num) ||
+               (q.src_valid[2] && q.src_reg[2] == w.reg_num)))
+            w.blockers.push_back(q);
+          if (!owner && q.has_dst && !q.dropped && q.write == null && q.tag == t) begin
+            q.write = w;
+            owner = 1;
+          end
+        end
+        writes.push_back(w);
+      end
+
+      // packets
+      if (s.req_valid === 1'b1 && s.req_ready === 1'b1) begin
+        grf_sent p;
+        p = new();
+        p.accept = n;
+        p.kind = s.req_data[63:60];
+        p.warp = s.req_data[59:56];
+        p.tag = s.req_data[55:51];
+        p.src_valid = {s.req_data[33], s.req_data[41], s.req_data[49]};
+        p.src_reg[0] = s.req_data[48:42];
+        p.src_reg[1] = s.req_data[40:34];
+        p.src_reg[2] = s.req_data[32:26];
+        p.read = p.kind == K_ISSUE && p.src_valid != 0;
+        p.has_dst = p.kind == K_ISSUE && s.req_data[25];
+        p.blocks = p.kind == K_ALLOC ? int'(s.req_data[4:0]) : 0;
+        p.r2 = -1;
+        p.left = -1;
+        p.write = null;
+        p.proof = null;
+        sent.push_back(p);
+      end
+
+      foreach (writes[i]) writes[i].bound = write_bound(i);
+      for (int i = 0; i < sent.size(); i++)
+        if (sent[i].r2 < 0 && !find_r2(i, n)) break;
+      foreach (sent[i])
+        if (sent[i].read && !sent[i].dropped && !sent[i].judged && sent[i].accept == n - 5) judge(i);
+
+      // timing
+      foreach (sent[i]) begin
+        grf_sent x;
+        x = sent[i];
+        if (!x.free || x.timed) continue;
+        if (x.left >= 0) begin
+          x.timed = 1;
+          if (x.left - x.accept > longest) longest = x.left - x.accept;
+        end else if (n >= x.accept + 6 && why == "")
+          why = $sformatf("read with tag %0d accepted in cycle %0d met no conflict but has no operands six cycles later",
+                          x.tag, x.accept);
+      end
+
+      // forget what can no longer matter
+      while (sent.size() > 1) begin
+        grf_sent p;
+        p = sent[0];
+        if (p.r2 < 0 || p.accept >= n - 64) break;
+        if (p.read && !p.dropped && (p.left < 0 || p.left >= n - 64 || (p.free && !p.timed))) break;
+        if (p.has_dst && !p.dropped && (p.write == null || p.write.bound < 0 || p.write.bound >= n - 64)) break;
+        head_r2 = p.r2;
+        head_blocks = p.blocks;
+        void'(sent.pop_front());
+      end
+      while (writes.size() > 0 && writes[0].bound >= 0 && writes[0].bound < n - 64) begin
+        bank_floor[writes[0].bank] = writes[0].bound;
+        void'(writes.pop_front());
+      end
+      return why;
+    endfunction
+
+  endclass
+
   class grf_bench;
 
-    grf_model m;
+    grf_model        m;
+    grf_read_latency timer;
 
     // RANDOM NUMBERS
     // A private generator keeps every run a function of its seed alone.
@@ -174,6 +504,11 @@ package grf_bench_pkg;
       if (s.evt_valid === 1'b1 && s.evt_data[15:12] == EV_OVERFLOW && !(m.in_reset() && m.fall_edges < 5))
         finish_fail($sformatf("cycle %0d: %s: OVERFLOW event, a writeback was lost", m.cycle + 1, test_name));
       m.clock_edge(s);
+      begin
+        string why;
+        why = timer.sample(s, m);
+        if (why != "") finish_fail($sformatf("cycle %0d: %s: %s", m.cycle, test_name, why));
+      end
       if (m.errors.size() > 0) finish_fail($sformatf("%s: reference model mismatch", test_name));
       if (m.cycle > watchdog) finish_fail($sformatf("%s: watchdog at cycle %0d", test_name, m.cycle));
       if (s.opnd_valid[0] === 1'b1) opnd_of_tag[s.opnd_tag[4:0]] = s.opnd_data;
@@ -2513,11 +2848,10 @@ package grf_bench_pkg;
       gen_mode = 0;
       cycles_used = work_last_wb - work_first + 1;
       $display("FIGURE cycles_per_1000_instructions %0d", (cycles_used * 1000 + work_target - 1) / work_target);
-      $display("FIGURE read_latency_cycles %0d", m.max_clean_latency);
-      $display("workload: %0d instructions in %0d cycles, %0d conflict-free reads", work_target, cycles_used, m.clean_reads);
-      check(m.clean_reads > 0, "no conflict-free read");
+      $display("FIGURE read_latency_cycles %0d", timer.longest);
+      $display("workload: %0d instructions in %0d cycles", work_target, cycles_used);
+      check(timer.counted > 0, "no read without a conflict to time");
       check(cycles_used * 1000 <= 1250 * work_target, "throughput below one instruction per 1.25 cycles");
-      check(m.max_clean_latency <= 6, "conflict-free read slower than six cycles");
     endtask
 
 
@@ -2530,6 +2864,7 @@ package grf_bench_pkg;
       vif = tb_if;
       period_ns = period;
       m = new();
+      timer = new();
       void'($value$plusargs("debug_from=%d", m.debug_from));
       finished = 0;
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2619,6 +2954,7 @@ package grf_bench_pkg;
       $display("R2 held %0d cycles for credits, %0d for the high-water flag, %0d for write buffer entries, %0d for ALLOC; %0d late holds of ready",
                m.credit_holds, m.high_holds, m.entry_holds, m.alloc_holds, m.late_lows);
       $display("at most %0d writes buffered in a slice", m.max_buffered);
+      $display("%0d reads without a conflict timed at the ports, the slowest in %0d cycles", timer.counted, timer.longest);
       finished = 1;
       $display("BENCH PASS");
       $finish;

@@ -91,7 +91,6 @@ package grf_model_pkg;
     int       grant [3];
     int       dispatch;    // cycle of lane_opnd_valid
     bit       has_dst;
-    bit       clean;
   } read_t;
 
   typedef struct {
@@ -301,8 +300,7 @@ package grf_model_pkg;
     // OBSERVATIONS FOR THE TESTS
     int           seen_latency [TAGS];
     int           seen_dispatch [TAGS];
-    int           max_clean_latency;
-    int           clean_reads;
+    int           dropped_issues[$];    // acceptance cycles of the ISSUEs that R2 dropped
     int           dispatched;
     int           last_dispatch;
     int           wb_count;
@@ -396,6 +394,7 @@ package grf_model_pkg;
       wbuf.delete();
       pred_rid = -1;
       hist.delete();
+      dropped_issues.delete();
       s1q.delete();
       fdq.delete();
       errq.delete();
@@ -904,6 +903,7 @@ package grf_model_pkg;
       int t;
       t = p.data[55:51];
       if (p.data[49] | p.data[41] | p.data[33]) tag_reads[t]--;
+      dropped_issues.push_back(p.accept);
     endfunction
 
     function void decode_issue(packet_t p);
@@ -987,7 +987,6 @@ package grf_model_pkg;
         end
         rd.dispatch = -1;
         rd.has_dst = dv;
-        rd.clean = 0;
         reads[next_rid] = rd;
         r2_req.rid = next_rid;
         if (!exact) begin
@@ -1368,12 +1367,7 @@ package grf_model_pkg;
       pick = ontime >= 0 ? ontime : oldest;
       pred_rid = pick;
       if (pick >= 0) note($sformatf("dispatch tag %0d eff %0d", reads[pick].tag, reads[pick].eff));
-      if (pick >= 0) begin
-        reads[pick].dispatch = n + 1;
-        reads[pick].clean = reads[pick].eff == reads[pick].accept && reads[pick].exact_eff && n == reads[pick].eff + 5;
-        for (int k = 0; k < 3; k++)
-          if (reads[pick].src_valid[k] && reads[pick].grant[k] != reads[pick].eff + 3) reads[pick].clean = 0;
-      end
+      if (pick >= 0) reads[pick].dispatch = n + 1;
       late_ring[n & 7] = late;
 
       // buffered writes seen by the high-water flag
@@ -1523,10 +1517,6 @@ package grf_model_pkg;
       seen_dispatch[t] = cycle;
       dispatched++;
       last_dispatch = cycle;
-      if (reads[rid].clean) begin
-        clean_reads++;
-        if (cycle - reads[rid].accept > max_clean_latency) max_clean_latency = cycle - reads[rid].accept;
-      end
       credit_ret.push_back(cycle + credit_lat);
       if (reads[rid].has_dst) begin
         dst[t].earliest = cycle + 1;
