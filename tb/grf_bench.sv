@@ -451,10 +451,11 @@ package grf_bench_pkg;
     int   gen_bank_pct;
     bit   frozen [16];
     int   recent_reg [16][4];
-    int   work_count;
-    int   work_target;
-    int   work_first;
-    int   work_last_wb;
+    int   work_pattern;      // 0 banks in rotation, 1 random banks
+    int   work_count;        // ISSUEs offered in the phase
+    int   work_accepted;
+    int   work_start;        // acceptance of the 100th ISSUE
+    int   work_end;          // and of the 1,100th
     int   work_warp;
 
     // TRACE
@@ -554,6 +555,11 @@ package grf_bench_pkg;
           tag_reserved[cur_pkt[55:51]] = 0;
           accept_cycle_of[cur_pkt[55:51]] = m.cycle;
         end
+        if (gen_mode == 2 && !cur_from_q) begin
+          work_accepted++;
+          if (work_accepted == WORK_SKIP) work_start = m.cycle;
+          if (work_accepted == WORK_SKIP + WORK_MEASURED) work_end = m.cycle;
+        end
       end
       if (!cur_valid && pkt_q.size() > 0) begin
         cur_pkt = pkt_q.pop_front();
@@ -621,7 +627,6 @@ package grf_bench_pkg;
         o_wb_mask = chance(wb_mask_pct) ? 32'(rnd()) : 32'hffff_ffff;
         o_wb_data = rnd_row();
       end
-      if (gen_mode == 2) work_last_wb = next;
     endfunction
 
     // L1 PARTITION
@@ -741,26 +746,46 @@ package grf_bench_pkg;
     endfunction
 
     // WORKLOAD
+    localparam int WORK_BLOCKS   = 8;
+    localparam int WORK_SKIP     = 100;
+    localparam int WORK_MEASURED = 1000;
+
     function int reg_in_bank(int w, int bank);
-      return 4 * rnd_range(0, 7) + ((bank - w) & 3);
+      return 4 * rnd_range(0, 2 * WORK_BLOCKS - 1) + ((bank - w) & 3);
     endfunction
 
+    // Three sources and the destination in four different banks, either turning with the
+    // instruction count or drawn afresh for every instruction.
     function void generate_workload();
       int w;
       int t;
-      int skip;
-      int src [3];
-      if (work_count >= work_target) return;
+      int banks [4];
+      if (work_count >= WORK_SKIP + WORK_MEASURED) return;
       t = pick_tag(1);
-      if (t < 0) return;
-      w = work_warp;
-      work_warp = (work_warp + 1) % 8;
-      skip = work_count % 4;
-      for (int k = 0; k < 3; k++) src[k] = reg_in_bank(w, (skip + 1 + k) % 4);
-      cur_pkt = pkt_issue(w, t, 0, 3'b111, src[0], src[1], src[2], 1, reg_in_bank(w, skip));
+      if (t < 0) begin
+        finish_fail($sformatf("cycle %0d: %s: no free tag for the next ISSUE", m.cycle, test_name));
+        return;
+      end
+      if (work_pattern == 0) begin
+        w = work_warp;
+        work_warp = (work_warp + 1) % 16;
+        for (int k = 0; k < 4; k++) banks[k] = (work_count + 1 + k) % 4;
+      end else begin
+        w = rnd_range(0, 15);
+        for (int k = 0; k < 4; k++) banks[k] = k;
+        for (int k = 3; k > 0; k--) begin
+          int j;
+          int keep;
+          j = rnd_range(0, k);
+          keep = banks[k];
+          banks[k] = banks[j];
+          banks[j] = keep;
+        end
+      end
+      cur_pkt = pkt_issue(w, t, 0, 3'b111, reg_in_bank(w, banks[0]), reg_in_bank(w, banks[1]), reg_in_bank(w, banks[2]),
+                          1, reg_in_bank(w, banks[3]));
       cur_valid = 1;
       cur_from_q = 0;
-      if (work_count == 0) work_first = m.cycle + 1;
       work_count++;
     endfunction
 
@@ -2829,29 +2854,66 @@ package grf_bench_pkg;
     endtask
 
     // WORKLOAD
+    // Every phase offers a packet in every cycle and times 1,000 ISSUEs after the first 100.
+    // +lane_delay=N runs both patterns at that lane delay alone.
     task run_workload();
-      int cycles_used;
+      string pattern_name [2] = '{"banks in rotation", "random banks"};
+      int delays [$];
+      int worst;
+      int worst_pattern;
+      int worst_delay;
       test_name = "workload";
-      start_clean(8, 4);
-      for (int w = 0; w < 8; w++) init_warp(w, 32);
+      do_reset(3);
+      wait_running();
+      for (int w = 0; w < 16; w++) send(pkt_alloc(w, WORK_BLOCKS));
+      wait_sent();
+      for (int w = 0; w < 16; w++) init_warp(w, 8 * WORK_BLOCKS);
       wait_quiet();
-      // +lane_delay=N holds every writeback N cycles past the cycle after its operands
-      wb_delay_lo = 0;
-      void'($value$plusargs("lane_delay=%d", wb_delay_lo));
-      wb_delay_hi = wb_delay_lo;
-      work_target = 4000;
-      work_count = 0;
-      work_warp = 0;
-      gen_mode = 2;
-      while (work_count < work_target) @(negedge vif.clk);
-      wait_quiet(2000);
-      gen_mode = 0;
-      cycles_used = work_last_wb - work_first + 1;
-      $display("FIGURE cycles_per_1000_instructions %0d", (cycles_used * 1000 + work_target - 1) / work_target);
+
+      begin
+        int delay;
+        if ($value$plusargs("lane_delay=%d", delay)) delays.push_back(delay);
+        else for (int d = 0; d <= 5; d++) delays.push_back(d);
+      end
+      worst = -1;
+      worst_pattern = 0;
+      worst_delay = 0;
+      for (int pattern = 0; pattern < 2; pattern++)
+        foreach (delays[i]) begin
+          int used;
+          int credit_holds;
+          int high_holds;
+          int entry_holds;
+          credit_holds = m.credit_holds;
+          high_holds = m.high_holds;
+          entry_holds = m.entry_holds;
+          wb_delay_lo = delays[i];
+          wb_delay_hi = delays[i];
+          work_pattern = pattern;
+          work_count = 0;
+          work_accepted = 0;
+          work_warp = 0;
+          gen_mode = 2;
+          while (work_accepted < WORK_SKIP + WORK_MEASURED) @(negedge vif.clk);
+          gen_mode = 0;
+          wait_quiet(2000);
+          used = work_end - work_start;
+          $display("workload %s, lane delay %0d: %0d cycles per 1,000 instructions; R2 held %0d cycles for credits, %0d for the high-water flag, %0d for write buffer entries",
+                   pattern_name[pattern], delays[i], used, m.credit_holds - credit_holds, m.high_holds - high_holds,
+                   m.entry_holds - entry_holds);
+          if (used > worst) begin
+            worst = used;
+            worst_pattern = pattern;
+            worst_delay = delays[i];
+          end
+        end
+
+      $display("FIGURE cycles_per_1000_instructions %0d", worst);
+      $display("workload: slowest phase %s, lane delay %0d", pattern_name[worst_pattern], worst_delay);
       $display("FIGURE read_latency_cycles %0d", timer.longest);
-      $display("workload: %0d instructions in %0d cycles", work_target, cycles_used);
       check(timer.counted > 0, "no read without a conflict to time");
-      check(cycles_used * 1000 <= 1250 * work_target, "throughput below one instruction per 1.25 cycles");
+      check(worst <= 1250, $sformatf("%0d cycles per 1,000 instructions (%s, lane delay %0d), more than 1,250",
+                                     worst, pattern_name[worst_pattern], worst_delay));
     endtask
 
 
@@ -2904,10 +2966,11 @@ package grf_bench_pkg;
       gen_mode = 0;
       gen_issue_pct = 80;
       gen_bank_pct = 0;
+      work_pattern = 0;
       work_count = 0;
-      work_target = 0;
-      work_first = 0;
-      work_last_wb = 0;
+      work_accepted = 0;
+      work_start = 0;
+      work_end = 0;
       work_warp = 0;
       foreach (accept_cycle_of[t]) accept_cycle_of[t] = -1;
       foreach (recent_reg[w, i]) recent_reg[w][i] = i;
@@ -2918,6 +2981,7 @@ package grf_bench_pkg;
     // MAIN
     task run();
       string known [$];
+      string test;
       // rst_n falls before the first edge, so that the synchronizer sees an edge to clear on
       #(period_ns * 0.25);
       vif.rst_n = 1'b0;
@@ -2928,7 +2992,8 @@ package grf_bench_pkg;
       known = mistimings.find(name) with (name == mistimed);
       if (mistimed != "" && known.size() == 0) finish_fail($sformatf("unknown case %s for +mistime", mistimed));
 
-      case (test_name)
+      test = test_name;
+      case (test)
         "operands": run_operands();
         "writeback": run_writeback();
         "residency": run_residency();
@@ -2955,6 +3020,7 @@ package grf_bench_pkg;
                m.credit_holds, m.high_holds, m.entry_holds, m.alloc_holds, m.late_lows);
       $display("at most %0d writes buffered in a slice", m.max_buffered);
       $display("%0d reads without a conflict timed at the ports, the slowest in %0d cycles", timer.counted, timer.longest);
+      if (test != "workload" && timer.counted > 0) $display("FIGURE read_latency_cycles %0d", timer.longest);
       finished = 1;
       $display("BENCH PASS");
       $finish;
