@@ -271,7 +271,7 @@ eight tags.
 Collectors and dispatch
 -----------------------
 
-Each slice has ``COLLECTORS`` collectors (3) and a request queue of four. A read
+Each slice has ``COLLECTORS`` collectors (4) and a request queue of four. A read
 that reaches R4 takes a free collector if the queue is empty; otherwise it joins
 the queue, and the queue's oldest entry takes the first collector that frees.
 At most one collector is allocated per cycle. A collector is freed in the cycle
@@ -387,18 +387,18 @@ unless it holds it:
 * any packet, while an ALLOC is still assigning blocks: the packet after an
   ALLOC of n blocks reaches R2 n + 1 cycles after the ALLOC did.
 
-*Credits.* The top has ``COLLECTORS + 4`` credits (7), one for each slot of a
+*Credits.* The top has ``COLLECTORS + 4`` credits (8), one for each slot of a
 slice. A read that passes R2 takes one. Each slice returns it when it
 dispatches the read, and the top takes it back when all eight slices have
 returned it. A credit returned with operands leaving in cycle d can be taken
-by a read in R2 in cycle d+1. A read is never sent to a slice that has no free
+by a read in R2 in cycle d+2. A read is never sent to a slice that has no free
 slot.
 
 The top takes a credit back only in a cycle in which all eight slices return
 one. Slices out of step after a WB_MISMATCH can return a read's credit in
 different cycles, and that credit is then lost until reset (SLICE_MISMATCH
 reports the difference). The block reads more slowly after such a loss, and
-passes no read once all seven credits are lost.
+passes no read once all eight credits are lost.
 
 
 Residency, replay and the spill-fill engine

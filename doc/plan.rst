@@ -28,7 +28,7 @@ Top (``monza_grf``):
 * ``grf_events``: event queue and error collection
 * ``grf_lockstep``: comparison of the eight writeback copies and slice returns
 
-Slice (``grf_slice``, parameter ``COLLECTORS``, set to 3):
+Slice (``grf_slice``, parameter ``COLLECTORS``, set to 4):
 
 * ``grf_request``: R3 request register, request queue of four, credit return
 * ``grf_tag_table``: destination per tag, set at R4, cleared by the writeback
@@ -410,11 +410,11 @@ Budgets
      - 909 - 27 - 240 (SRAM clock to data with 10% derate) less setup and
        skew, for the wire down the channel and the crossbar
    * - credits
-     - ``COLLECTORS`` + 4 = 7
-     - the loop from R2 to the slices' dispatch and back is six cycles (R2
-       takes a returned credit in the cycle after the operands leave), so
-       0.8 reads a cycle need five slots and two are spare for reads that
-       wait behind another access of their bank
+     - ``COLLECTORS`` + 4 = 8
+     - the loop from R2 to the slices' dispatch and back is seven cycles,
+       and 0.8 reads a cycle need at least six slots; with the banks of
+       each instruction drawn at random, reads wait behind other accesses
+       of their banks and hold their slots longer (see Throughput below)
    * - IR drop per rail
      - slice 0.5%, top 1.5%
      - the drops add, so the 2% is shared
@@ -423,8 +423,8 @@ Budgets
      - at each level
    * - cells
      - slice 27,000, top 18,000
-     - first estimate; ``COLLECTORS`` is at its minimum of 3, and the
-       measured size by unit is given under Size below
+     - first estimate; ``COLLECTORS`` is 4, which the throughput needs,
+       and the measured size by unit is given under Size below
 
 *Lane budget as measured.* The 110 ps that the lane budget gives the top
 for its port buffer, OCV and a 30 ps clock offset is too little once the

@@ -1,2 +1,2 @@
 // Operand collectors per slice, 3 to 6, set from the first synthesis
-`define GRF_COLLECTORS 3
+`define GRF_COLLECTORS 4

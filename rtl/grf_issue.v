@@ -135,11 +135,10 @@ module grf_issue (
     wire writes = is_issue & operand_valid[3];
 
     // CREDITS
-    // A read that passed R2 in the last cycle is already counted, and a credit that all eight
-    // slices returned in the last cycle can be taken at once.
+    // A read that passed R2 in the last cycle is already counted.
     reg  [3:0] outstanding;      // reads sent to the slices and not yet returned by all eight
 
-    wire credit_free = (outstanding + {3'd0, commit_read}) < (CREDITS + {3'd0, credit_return});
+    wire credit_free = (outstanding + {3'd0, commit_read}) < CREDITS;
 
     // HOLD AND TAKE
     reg        alloc_active;

@@ -1813,14 +1813,14 @@ package grf_bench_pkg;
     // A buffered write that only the west slices got delays some of their reads of its
     // bank, so they return those reads' credits in other cycles than the east slices do.
     // The top never takes back such a credit. Each round loses one, and once fewer than
-    // six are left (the credit loop's cycles) the same burst of reads takes longer.
+    // seven are left (the credit loop's cycles) the same burst of reads takes longer.
     task case_lost_credits();
       int span_before;
       int span_after;
       test_name = "credits returned out of step are lost";
       read_burst(span_before);
       wait_quiet();
-      for (int round = 0; round < CREDITS - 5; round++) begin
+      for (int round = 0; round < CREDITS - 6; round++) begin
         wb_manual[2 + round] = 1;
         send(pkt_issue(0, 2 + round, 0, 3'b000, 0, 0, 0, 1, 4));
         // The model stops counting operands after the first mismatch.

@@ -204,7 +204,7 @@ package grf_model_pkg;
   class grf_model;
 
     // LATENCIES THE INTERFACE LEAVES OPEN
-    int credit_lat   = 1;   // lane_opnd cycle to the credit being free in R2
+    int credit_lat   = 2;   // lane_opnd cycle to the credit being free in R2
     int high_lat     = 1;   // buffer count cycle to the R2 hold
     int done_lat     = 3;   // write grant cycle to its entry being free in R2
     int late_lat     = 2;   // late collector cycle to sched_req_ready low
