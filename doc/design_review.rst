@@ -216,7 +216,7 @@ block.
      - A late collector waited forever behind a stream of conflict-free
        reads.
      - Late flag from the slices; the top holds ``sched_req_ready`` low for
-       one cycle.
+       one cycle in every eight while a late collector remains.
      - scenario 6 case in ``+test=operands``
      - pass
 
@@ -458,3 +458,25 @@ version.
        the relaxed bound (a beat written twice). At top-t24's global route
        the spill group stands at +231.3 ps (rel5: the advance into the
        first stage at -119.6 ps)
+   * - LA-02
+     - ``COLLECTORS`` from 3 to 4 (eight credits), and R2's write count
+       taken down from the lockstep's return register, so that a write
+       granted in cycle n leaves the count in n+3 (commits 1b384f9 and
+       12b9dad). Cases: the cycle in which a slice frees an entry against
+       the grant, a writeback finding 16 valid entries, the per-warp write
+       counts against a spill, the request queue of four against eight
+       credits, the age matrix and dispatch at four collectors.
+     - No fault in the change. A 17th buffered write would need a write
+       that passed R2 while the 16 others were still counted, so the bound
+       holds for any decrement at or after the grant. The per-warp counts
+       fall a cycle after R2's, so no warp is spilled before its write is
+       in the array. Found: the bench saw an unsound bound of 17 only as
+       a ready cycle differing from the model, never as a lost writeback,
+       and the plan still gave the old figures.
+     - bench, coverage and mutants at both levels; scratch copies with the
+       bound at 17 and with the decrement at n+2, each with the model
+       matched; a pile of 17 destinations behind a bank held by an older
+       read
+     - bench, coverage and mutants pass; the matched bound of 17 lost a
+       writeback (OVERFLOW) only in the scratch pile case, which the
+       writeback run now holds; the plan is corrected

@@ -344,10 +344,14 @@ A writeback presented in cycle t:
 A writeback whose tag is not held is dropped in every slice and reported as
 WB_FREE_TAG. The writeback of an ISSUE may be presented at the earliest two
 cycles after the ISSUE passed R2, which is cycle c+3 for a packet accepted in
-cycle c that R1 did not hold. An ISSUE with only a destination shows no sign
-of its own at the ports when it passes R2. R2 takes packets in order, so an
-ISSUE has passed R2 once a read accepted after it has sent its operands, or
-once a packet accepted after it has had its event.
+cycle c that R1 did not hold. A writeback presented earlier, in the cycle in
+which its ISSUE is in R2 or the next, breaks this rule and its outcome is
+not specified. It can be dropped without WB_FREE_TAG and leave its write
+counted by R2 until reset, which takes one write-buffer entry and keeps the
+warp from being spilled or freed. An ISSUE with only a destination shows no
+sign of its own at the ports when it passes R2. R2 takes packets in order, so
+an ISSUE has passed R2 once a read accepted after it has sent its operands,
+or once a packet accepted after it has had its event.
 
 A source of a read that was in R2 in cycle k waits for every buffered write
 to its register that was presented in cycle k or earlier. A buffered write

@@ -463,40 +463,60 @@ about the arbitration, the engine or the lanes. W is a five-bit counter in
 ``grf_issue``. A slice out of step never returns its writes, which leaves W
 high and holds destinations but loses nothing, and SLICE_MISMATCH reports it.
 
-The price is the time that a write stays in W. In the sustained workload an
-ISSUE passes R2 in c+1, its writeback comes in c+7, the bank writes it between
-c+9 and c+11, and R2 drops it three cycles later, about 11 cycles in all. At
-0.8 writes a cycle that is about 9 writes in flight. R2 never holds the
-workload for an entry, and it still takes 1,002 cycles per 1,000
-instructions. Each cycle that the lanes take beyond the cycle after the
-operands adds 0.8 writes in flight. The workload with ``+lane_delay=N``
-measures:
+The price is the time that a write stays in W. An ISSUE that passes R2 in
+c+1 has its writeback in c+7 when the lanes answer at once, the bank writes
+it from c+9, and R2 drops it three cycles after the grant, about 11 cycles in
+all, or 9 writes in flight at 0.8 writes a cycle. Each cycle that the lanes
+take beyond the cycle after the operands adds 0.8.
+
+*Throughput.* The workload run measures the rate on instructions whose three
+sources and destination lie in four different banks, taken in rotation or
+chosen at random for each instruction. After an ALLOC of 8 blocks for each
+of the 16 warps, the scheduler offers an ISSUE in every cycle, the lanes write
+each result back N cycles after the cycle after its operands, and the run
+counts the cycles between the acceptance of the 100th and of the 1,100th
+ISSUE (seed 1, cycles per 1,000 instructions):
 
 .. list-table::
    :header-rows: 1
 
    * - lane delay N
      - 0
+     - 1
      - 2
      - 3
      - 4
      - 5
      - 6
-     - 8
-     - 16
-   * - cycles per 1,000 instructions
-     - 1,002
-     - 1,003
-     - 1,094
-     - 1,128
-     - 1,190
-     - 1,253
-     - 1,378
-     - 1,754
+     - 7
+   * - banks in rotation
+     - 1,000
+     - 1,000
+     - 1,000
+     - 1,075
+     - 1,100
+     - 1,150
+     - 1,167
+     - 1,187
+   * - random banks
+     - 1,155
+     - 1,162
+     - 1,156
+     - 1,156
+     - 1,189
+     - 1,214
+     - 1,248
+     - 1,285
 
-Without the count, tags alone limited the writes in flight, and N = 16 gave
-1,006. The block keeps its rate only while the lanes write a result back at
-most six cycles after its operands leave (N <= 5).
+With random banks, reads wait behind other accesses of their banks and hold
+their slots longer. With three collectors the slices' slots ran out and R2
+waited for credits in 158 to 287 cycles of each phase (1,250 to 1,288 cycles
+per 1,000 instructions), so ``COLLECTORS`` is 4. From N = 3 on, the write
+count holds destinations as well (156 cycles at N = 5 with random banks).
+Seeds 2 to 4 give 1,210 to 1,218 at worst over N = 0 to 5. The block
+therefore keeps its rate while the lanes write a result back at most six
+cycles after its operands leave (N <= 5). N = 6 stands at 1,248 with seed
+1, and N = 7 misses (1,285).
 
 The high-water flag is kept. It no longer bounds the buffer, but it keeps a
 burst of writes from filling it, because buffered writes hold back the reads
