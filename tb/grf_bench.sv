@@ -1396,9 +1396,9 @@ package grf_bench_pkg;
       wait_quiet();
     endtask
 
-    // Writes of warps 1 to 3 to bank 0 pile up behind the first, which waits for an older
-    // read that is last in the request queue. The reads ahead of it are slowed in bank 1 by
-    // `slow` older writes that win the bank once aged, so the pile reaches the buffer's depth.
+    // `pile` writes of warps 1 to 3 to bank 0 pile up behind the first, which waits for an
+    // older read that is last in the request queue. The reads ahead of it are slowed in bank 1
+    // by `slow` older writes that win the bank once aged, so the pile reaches the buffer's depth.
     // The slow writes and the first ISSUEs of the pile take the sixteen entries that R2
     // counts, and the rest of the pile follows the reads, so that R2 passes it as the slow
     // writes leave. The reads carry tags that the pile holds. The lanes write back the slow
@@ -1406,8 +1406,10 @@ package grf_bench_pkg;
     // blocking read is in, one a cycle and each as soon as its ISSUE has passed R2. One write
     // of the pile (number `odd`, if any) goes to bank 3, which the blocking read then also
     // reads. A read of the register of pile write `reread`, if any, follows that write while
-    // it is still buffered.
-    task case_buffer_depth(int base, int slow, int lead, int odd, int reread = -1);
+    // it is still buffered. A pile longer than the buffer must hold every entry for two cycles
+    // or more. Otherwise a writeback one cycle behind the sixteenth would find a free entry,
+    // and a bound one too high in R2 would go unseen.
+    task case_buffer_depth(int base, int slow, int lead, int odd, int reread = -1, int pile = WBUF_DEPTH);
       int regs [$];
       int warps [$];
       int slow_tag [$];
@@ -1419,10 +1421,11 @@ package grf_bench_pkg;
       int at;
       int slow_next;
       int next;
+      int full;
       logic [1023:0] pile_data [$];
       for (int r = 0; r < 32; r++)
         for (int w = 1; w < 4; w++)
-          if (((r + w) & 3) == 0 && regs.size() < 16) begin
+          if (((r + w) & 3) == 0 && regs.size() < pile) begin
             warps.push_back(base + w);
             regs.push_back(r);
           end
@@ -1459,7 +1462,9 @@ package grf_bench_pkg;
       at = -1;
       slow_next = 0;
       next = 0;
+      full = 0;
       while (next < wtag.size()) begin
+        if (buffered_count(warps, regs) == WBUF_DEPTH) full++;
         if (at < 0 && accepted >= start + slow + first) at = m.cycle + 2 + lead;
         if (slow_next < slow) begin
           t = slow_tag[slow_next];
@@ -1492,6 +1497,8 @@ package grf_bench_pkg;
       cycles(4);
       foreach (wb_manual[i]) wb_manual[i] = 0;
       wait_quiet();
+      if (pile > WBUF_DEPTH)
+        check(full >= 2, $sformatf("writes of the pile held every entry for %0d cycles", full));
       if (reread >= 0) expect_operand(tr, 0, pile_data[reread], '1, "read of a buffered write");
       for (int w = 1; w < 4; w++) read_back(base + w, 32);
       wait_quiet();
@@ -1500,6 +1507,13 @@ package grf_bench_pkg;
     function bit buffered(int w, int r);
       foreach (m.wbuf[i]) if (m.wbuf[i].warp == w && m.wbuf[i].reg_num == r) return 1;
       return 0;
+    endfunction
+
+    function int buffered_count(int warps [$], int regs [$]);
+      int n;
+      n = 0;
+      foreach (regs[i]) if (buffered(warps[i], regs[i])) n++;
+      return n;
     endfunction
 
     task buffer_sweep(int base);
@@ -1614,6 +1628,19 @@ package grf_bench_pkg;
       check(m.max_buffered >= slot, $sformatf("only %0d writes buffered ahead of entry %0d", m.max_buffered, slot));
       for (int w = 1; w < 4; w++) read_back(w, 32);
       wait_quiet();
+    endtask
+
+    // Seventeen writes to bank 0 for sixteen entries. The slow writes drain and R2 passes the
+    // pile until sixteen of its writes are counted, while the head waits for the last read.
+    // The lanes return those sixteen one a cycle, so that the pile holds every entry for two
+    // cycles or more, and R2 must hold the seventeenth until the head is granted. With one
+    // count more, R2 would pass it as the last slow write leaves, and its writeback, right
+    // behind the sixteenth, would find no free entry. The slow writes come back as soon as
+    // they can (lead 0), because one cycle later the head is granted before the seventeenth
+    // could come.
+    task case_pile_over_depth();
+      test_name = "write pile one deeper than the buffer";
+      for (int slow = 8; slow <= 12; slow += 2) case_buffer_depth(0, slow, 0, -1, -1, WBUF_DEPTH + 1);
     endtask
 
     // Warps 0 to 3 hold physical blocks 0 to 15, and warps 8 to 12 blocks 96 to 115, so that
@@ -1848,6 +1875,7 @@ package grf_bench_pkg;
       case_tag_reuse();
       case_free_tag();
       case_write_pressure();
+      case_pile_over_depth();
       case_full_buffer();
       test_name = "write pile past the buffer depth";
       send(pkt_alloc(4, 4));
