@@ -39,7 +39,8 @@ Findings on the plan
        entries (plan, Budgets).
      - case "DR-02 writes to one bank during a fill" in ``+test=writeback``;
        case "write pile past the buffer depth", which lost a writeback
-       before R2 counted entries; every run fails on an OVERFLOW event
+       before R2 counted entries; case "write pile one deeper than the
+       buffer", which loses a writeback (OVERFLOW) with R2's bound at 17
      - pass
    * - DR-03
      - serious
@@ -401,8 +402,9 @@ or test that covers it and its result.
        write buffer, and a writeback was lost under legal traffic.
      - R2 counts the writes in flight against the 16 entries and holds a
        destination when none is free; the bound is in the plan.
-     - case "write pile past the buffer depth" in ``+test=writeback``,
-       every run failing on OVERFLOW
+     - cases "write pile past the buffer depth" and "write pile one deeper
+       than the buffer" in ``+test=writeback``; the second loses a
+       writeback with R2's bound at 17
      - pass; the rate holds while the lanes answer within six cycles (plan)
    * - FP-11
      - The planned sizes (slice 27,000, top 18,000) were far from the
