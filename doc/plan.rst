@@ -590,15 +590,16 @@ Size
 
 The first estimate put the slice at about 27,000 cells and the top at about
 18,000 of its own, about 4,900 of them port buffers. Both levels came out
-larger. ``COLLECTORS`` already stands at its minimum of 3 (four collectors
-gave 44,814 cells at detailed placement in run slice-trial-c4, three gave
-32,853 in run slice-c3), so no sizing parameter is left to bring them down.
-The tables below say where the cells are.
+larger. ``COLLECTORS`` is 4, one above its minimum, because the rate with
+random banks needs it (Budgets, *Throughput*). The fourth collector took the
+slice from 36,190 to 39,501 synthesized cells and from 54.7% to 56.9% at
+global placement, in the outline set at the RTL freeze with three. The
+tables below say where the cells are.
 
 Cells by unit come from ``make units-grf_slice`` and ``make units-monza_grf``,
 a synthesis of the same RTL with the same mapping in which every unit is
 mapped on its own. Synthesis buffers are left out, because placement removes
-them all. Mapped alone, the units need 4,835 more cells in the slice and
+them all. Mapped alone, the units need 6,006 more cells in the slice and
 3,618 more in the top than the flow's flat netlist, whose count is given
 below the units, so the unit figures run high. Runs slice-r4 and top-r4
 were made before the slice's per-lane clock gates and the top's reset
@@ -620,17 +621,17 @@ are of that RTL.
      - 3,218
      - 12,378
      - 15,596
-   * - collectors (3)
+   * - collectors (4)
      - three 128-bit operands each, source state, the crossbar select
        into them
-     - 1,509
-     - 5,133
-     - 6,642
+     - 2,012
+     - 6,844
+     - 8,856
    * - request queue
      - R3 register, queue of four, credit returns
      - 529
-     - 3,867
-     - 4,396
+     - 3,840
+     - 4,369
    * - spill FIFO
      - eight rows of 128 bits
      - 1,038
@@ -639,8 +640,8 @@ are of that RTL.
    * - dispatch
      - operand output register (R6), on-time and oldest select
      - 391
-     - 1,974
-     - 2,365
+     - 3,199
+     - 3,590
    * - tag table
      - destination of each of 32 tags
      - 480
@@ -648,9 +649,9 @@ are of that RTL.
      - 2,030
    * - arbiter
      - collector allocation, bank arbitration (R4)
-     - 3
-     - 1,057
-     - 1,060
+     - 6
+     - 1,400
+     - 1,406
    * - banks (4)
      - write-data select and clock gate of each bank
      - 0
@@ -662,15 +663,15 @@ are of that RTL.
      - 132
      - 260
    * - sum of units
-     - with 11 cells of the slice's own module
-     - 7,296
-     - 29,150
-     - 36,446
+     - with 14 cells of the slice's own module
+     - 7,802
+     - 32,405
+     - 40,207
    * - flat netlist
-     - 36,190 less 4,578 buffers and one tie
-     - 7,296
-     - 24,315
-     - 31,611
+     - 39,501 less 5,299 buffers and one tie
+     - 7,802
+     - 26,399
+     - 34,201
    * - routed
      - run slice-r4
      -
@@ -812,12 +813,13 @@ and reset copies; rel1 and top-r8 on the current RTL, in one build):
 
 Against the first estimate, the slice's difference is made up as follows:
 
-* The write buffer is 43% of the slice's units. Its 16 entries follow from
+* The write buffer is 39% of the slice's units. Its 16 entries follow from
   the overflow bound under Budgets. Each bank loads its head registers for
   R4 and the SRAM write port through a 16-way select of the next entry's
   141 bits, and the four selects are most of the unit's 12,378 other cells.
-* The three collectors take 6,642 cells, with the crossbar select into
-  their operand registers.
+* The four collectors take 8,856 cells, with the crossbar select into
+  their operand registers, and dispatch's four-way select of 384 bits
+  another 3,590.
 * The placer's timing-driven design repair and the hold repair insert about
   5,000 cells each.
 
