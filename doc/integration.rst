@@ -290,8 +290,9 @@ Lanes:
   accepted after it has had its event.
 * R2 holds ISSUEs with a destination while 16 writes are in flight, counted
   from R2 until the write is in the array. The block keeps 0.8 instructions
-  a cycle only while a result comes back at most six cycles after its
-  operands leave (plan, Budgets).
+  a cycle, for instructions whose three sources and destination lie in four
+  different banks, chosen at random for each instruction, while a result
+  comes back at most six cycles after its operands leave (plan, Budgets).
 
 L1 partition:
 
