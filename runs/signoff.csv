@@ -1,19 +1,19 @@
 name,figure,value
-grf_slice,bench_cycles_per_1000_instructions,1002
+grf_slice,bench_cycles_per_1000_instructions,1214
 grf_slice,bench_read_latency_cycles,6
-grf_slice,cell_area_um2,6868.16
+grf_slice,cell_area_um2,7462.92
 grf_slice,core_area_um2,21443.7
 grf_slice,die_area_um2,21800
 grf_slice,excepted_endpoints,0
 grf_slice,exceptions,2
-grf_slice,hold_slack_ns,-0.028577
+grf_slice,hold_slack_ns,-0.003006
 grf_slice,period_ns,0.909
-grf_slice,power_mw,92.5293
-grf_slice,setup_slack_ns,-0.083208
-grf_slice,synth_cells,36190
+grf_slice,power_mw,87.2167
+grf_slice,setup_slack_ns,-0.062576
+grf_slice,synth_cells,39485
 grf_slice,timed_endpoints,31972
-grf_slice,wire_length_um,485035
-monza_grf,bench_cycles_per_1000_instructions,1002
+grf_slice,wire_length_um,496024
+monza_grf,bench_cycles_per_1000_instructions,1214
 monza_grf,bench_read_latency_cycles,6
 monza_grf,cell_area_um2,6876.96
 monza_grf,core_area_um2,241653
