@@ -11,7 +11,7 @@ grf_slice,period_ns,0.909
 grf_slice,power_mw,87.2167
 grf_slice,setup_slack_ns,-0.062576
 grf_slice,synth_cells,39485
-grf_slice,timed_endpoints,31972
+grf_slice,timed_endpoints,34020
 grf_slice,wire_length_um,496024
 monza_grf,bench_cycles_per_1000_instructions,1214
 monza_grf,bench_read_latency_cycles,6
