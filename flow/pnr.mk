@@ -42,7 +42,7 @@ $(eval $(call pnr_stage,grf_slice,5_global_route,global_route,build/grf_slice/pn
 $(eval $(call pnr_stage,grf_slice,6_route,detail_route,build/grf_slice/pnr/5_global_route.odb $(grf_slice_SETUP) \
 	$(PNR_LIBRARY) flow/lib/detail_route.tcl))
 $(eval $(call pnr_stage,grf_slice,6_1_eco,eco,build/grf_slice/pnr/6_route.odb $(grf_slice_SETUP) \
-	$(PNR_LIBRARY) flow/lib/eco.tcl flow/lib/hold.tcl))
+	$(PNR_LIBRARY) flow/lib/eco.tcl flow/lib/hold.tcl flow/lib/rail_ends.tcl))
 # The slice finishes from the ECO stage (flow/lib/eco.tcl: repair on the
 # extracted wires, then the slice routed again). On run slice-r5 it cleared
 # every slew miss and took WNS from -111 to -90 ps. SLICE_ECO=0 finishes from

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] hold.tcl]
+source [file join [file dirname [info script]] rail_ends.tcl]
 set ::clock_tree_built 1
 open_design [file join $out 6_route.odb]
 
@@ -24,9 +25,20 @@ repair_setup
 # 310 endpoints (the lane writeback inputs and shift paths) at up to -56 ps.
 repair_hold 1
 trim_hold
+
+# Clock cells leave the rails' unstrapped ends (flow/lib/rail_ends.tcl), in
+# up to three rounds, since legalizing may push a moved cell back; a later
+# round keeps four more sites from the stretch's end.
+foreach margin {0 4 8} {
+    if {[rail_ends_clear M5 $margin] == 0} break
+    detailed_placement
+}
 global_connect
 detailed_placement
 check_placement -verbose
+if {[rail_ends_check M5] > 0} {
+    puts "GRF-0614 clock cells are left past a row's last strap"
+}
 
 # GLOBAL ROUTE AGAIN
 # Repairs inside an incremental global route stopped with GRT-0703, so every
