@@ -68,7 +68,14 @@ $(eval $(call pnr_stage,monza_grf,7_final,finish,build/monza_grf/pnr/6_3_vt.odb 
 # here, so that this rule never starts the slice's flow.
 TOP_SLICE_GDS := $(wildcard build/grf_slice/pnr/grf_slice.gds)
 TOP_ALLOW_EMPTY := fakeram.*$(if $(TOP_SLICE_GDS),,|grf_slice)
-build/monza_grf/pnr/monza_grf.gds: build/monza_grf/pnr/7_final.odb $(SLICE_VIEWS)
+# The merge runs again when the slice's GDS changes content. The digest is
+# taken here without a rule for the slice's GDS, for the reason above.
+build/monza_grf/pnr/slice_gds.sha256: FORCE_PNR
+	@mkdir -p $(@D)
+	@$(if $(TOP_SLICE_GDS),sha256sum $(TOP_SLICE_GDS),echo none) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/monza_grf/pnr/monza_grf.gds: build/monza_grf/pnr/7_final.odb $(SLICE_VIEWS) build/monza_grf/pnr/slice_gds.sha256
 	sed -e 's#<lef-files>.*</lef-files>#$(foreach lef,$(PNR_LEFS) $(abspath $(SLICE_VIEWS_DIR)/grf_slice.lef),<lef-files>$(lef)</lef-files>)#' \
 		$(PNR_KIT)/KLayout/asap7.lyt > $(@D)/klayout.lyt
 	GDS_ALLOW_EMPTY='$(TOP_ALLOW_EMPTY)' klayout -zz -rd design_name=monza_grf -rd in_def=$(@D)/monza_grf.def \
