@@ -1119,38 +1119,40 @@ package grf_bench_pkg;
       end
     endtask
 
-    // The read of warp 0 r8 names it as source `field`, behind `reads` reads of bank 0, so
-    // that the variants leave it in different collectors.
-    task case_aged_backlog(int reads, int field);
+    // The read of warp 0 r(8 + bank) names it as source `field`, behind `reads` reads of the
+    // same bank, so that the variants leave it in different collectors.
+    task case_aged_backlog(int reads, int field, int bank);
       int tags [$];
+      int target;
       int tr;
       int ty;
       int t;
       logic [1023:0] old_value;
-      test_name = "aged writes ahead of an older read";
-      old_value = pattern(0, 8, 1);
-      write_reg_data(0, 8, old_value);
+      test_name = $sformatf("aged writes ahead of an older read, bank %0d", bank);
+      target = 8 + bank;
+      old_value = pattern(0, target, 1);
+      write_reg_data(0, target, old_value);
       wait_quiet();
-      // twelve writes to bank 0 of warp 1 (r3, r7, ...)
+      // twelve writes to the bank from warp 1
       for (int i = 0; i < 12; i++) begin
         get_tag(1, t);
         wb_manual[t] = 1;
         tags.push_back(t);
-        send(pkt_issue(1, t, 0, 3'b000, 0, 0, 0, 1, 3 + 4 * (i % 8)));
+        send(pkt_issue(1, t, 0, 3'b000, 0, 0, 0, 1, (bank + 3) % 4 + 4 * (i % 8)));
       end
       wait_sent();
       cycles(4);
-      // reads of bank 0 compete with them, then the read of warp 0 r8 and a younger write of r8
+      // reads of the bank compete with them, then the read of the target and a younger write of it
       for (int i = 0; i < reads; i++) begin
         get_tag(0, t);
-        send(pkt_issue(2, t, 0, 3'b001, 2 + 4 * i, 0, 0, 0, 0));
+        send(pkt_issue(2, t, 0, 3'b001, (bank + 2) % 4 + 4 * i, 0, 0, 0, 0));
       end
       get_tag(0, tr);
       get_tag(1, ty);
       wb_manual[ty] = 1;
-      if (field == 0) send(pkt_issue(0, tr, 0, 3'b001, 8, 0, 0, 0, 0));
-      else send(pkt_issue(0, tr, 0, 3'b010, 0, 8, 0, 0, 0));
-      send(pkt_issue(0, ty, 0, 3'b000, 0, 0, 0, 1, 8));
+      if (field == 0) send(pkt_issue(0, tr, 0, 3'b001, target, 0, 0, 0, 0));
+      else send(pkt_issue(0, tr, 0, 3'b010, 0, target, 0, 0, 0));
+      send(pkt_issue(0, ty, 0, 3'b000, 0, 0, 0, 1, target));
       feed_backlog(tags, ty);
       foreach (wb_manual[i]) wb_manual[i] = 0;
       wait_quiet();
@@ -1193,6 +1195,47 @@ package grf_bench_pkg;
       check(m.late_lows > 0, "no read turned late");
     endtask
 
+    // Eight reads of warp 0 in consecutive R2 cycles fill the collectors and the first three
+    // queue entries. Writebacks to bank 0, one a cycle from the first read's R2, keep the
+    // second read's bank 0 source waiting. The other sources meet only each other in banks 1
+    // and 2, so the last three reads leave the queue one a cycle, and the eighth is complete
+    // in the seventh cycle after its R2, one cycle before it would be late.
+    task case_queue_late_edge();
+      int tags [$];
+      int reads [8];
+      int base;
+      int t;
+      test_name = "late flag of a read from the third queue entry";
+      for (int i = 0; i < 12; i++) begin
+        get_tag(1, t);
+        wb_manual[t] = 1;
+        tags.push_back(t);
+        send(pkt_issue(1, t, 0, 3'b000, 0, 0, 0, 1, 3 + 4 * (i % 8)));
+      end
+      wait_sent();
+      cycles(4);
+      foreach (reads[i]) get_tag(0, reads[i]);
+      send(pkt_issue(0, reads[0], 0, 3'b011, 8, 12, 0, 0, 0));
+      send(pkt_issue(0, reads[1], 0, 3'b111, 0, 1, 5, 0, 0));
+      send(pkt_issue(0, reads[2], 0, 3'b111, 9, 13, 17, 0, 0));
+      send(pkt_issue(0, reads[3], 0, 3'b001, 21, 0, 0, 0, 0));
+      send(pkt_issue(0, reads[4], 0, 3'b001, 25, 0, 0, 0, 0));
+      send(pkt_issue(0, reads[5], 0, 3'b001, 2, 0, 0, 0, 0));
+      send(pkt_issue(0, reads[6], 0, 3'b001, 6, 0, 0, 0, 0));
+      send(pkt_issue(0, reads[7], 0, 3'b001, 10, 0, 0, 0, 0));
+      base = m.cycle + 2;
+      foreach (tags[i])
+        wb_plan.push_back('{at: base + 1 + i, valid: 8'hff, tag: {8{5'(tags[i])}}, mask: '1, data: rnd_row()});
+      while (wb_plan.size() > 0) @(negedge vif.clk);
+      cycles(2);
+      foreach (wb_manual[i]) wb_manual[i] = 0;
+      wait_quiet();
+      for (int i = 0; i < 8; i++)
+        check(accept_cycle_of[reads[i]] == base + i, $sformatf("read %0d not accepted in cycle %0d", i, base + i));
+      check(m.seen_latency[reads[1]] > 12, "the bank 0 source did not wait for the writes");
+      check(m.seen_latency[reads[7]] == 9, $sformatf("the eighth read took %0d cycles", m.seen_latency[reads[7]]));
+    endtask
+
     task run_operands();
       start_clean(4, 4);
       for (int w = 0; w < 4; w++) init_warp(w, 32);
@@ -1202,9 +1245,12 @@ package grf_bench_pkg;
       case_write_twice();
       case_dependent_read();
       case_held_write();
-      case_aged_backlog(4, 0);
-      for (int reads = 3; reads <= 5; reads++) case_aged_backlog(reads, 1);
+      for (int bank = 0; bank < 4; bank++) begin
+        case_aged_backlog(4, 0, bank);
+        for (int reads = 3; reads <= 5; reads++) case_aged_backlog(reads, 1, bank);
+      end
       case_late_collector();
+      case_queue_late_edge();
       test_name = "read back";
       for (int w = 0; w < 4; w++) read_back(w, 32);
       wait_quiet();
