@@ -20,11 +20,11 @@ monza_grf,core_area_um2,241653
 monza_grf,die_area_um2,242880
 monza_grf,excepted_endpoints,8
 monza_grf,exceptions,7
-monza_grf,hold_slack_ns,-0.037796
+monza_grf,hold_slack_ns,-0.032945
 monza_grf,max_delays_ns,0.455
 monza_grf,period_ns,0.909
-monza_grf,power_mw,760.346
-monza_grf,setup_slack_ns,-0.095463
-monza_grf,synth_cells,27374
-monza_grf,timed_endpoints,38819
+monza_grf,power_mw,716.776
+monza_grf,setup_slack_ns,-0.166875
+monza_grf,synth_cells,25754
+monza_grf,timed_endpoints,40021
 monza_grf,wire_length_um,936271
