@@ -5,13 +5,13 @@ Monza-GRF is handed over as one hard block, ``monza_grf``, 837.576 x
 289.980 um, with eight copies of the hardened slice ``grf_slice`` (90.720 x
 240.300 um) in one row along its south edge. It is placed once per GPU
 sub-core. The behaviour at the ports is in the interface specification.
-Neither level is signed off. Both come from run rel5, one build folder:
-the slice reads SIGNOFF OPEN with only slack open (setup -79.0 ps at SS,
-hold -13.9 ps at FF), and the top reads SIGNOFF FAIL (setup -95.5 ps at SS,
-hold -32.4 ps at FF, clock-pin slew on two flops, slew at wire buffers, and
-a gate-level check that failed on a bench fault since fixed; see the run
-records). Routing, DRC and LVS pass at both levels. Every figure below is
-that of those routed databases, not of a signed-off block.
+Neither level is signed off. Both come from run rel7, one build folder:
+the slice reads SIGNOFF FAIL on one net's slew, with setup open (-60.0 ps
+at SS), and the top reads SIGNOFF FAIL on its record alone, since renewed,
+with setup (-166.9 ps at SS), hold (-14.7 ps at FF), clock-pin slew on two
+flops and slew at wire buffers open (see the run records). Routing, DRC,
+LVS and IR pass at both levels. Every figure below is that of those routed
+databases, not of a signed-off block.
 
 
 Hand-off views
@@ -57,16 +57,14 @@ driving cell.
      - ``manifest.txt``
      - commit of the checkout, clock insertion of each view, checksums
 
-Both levels' views were written by ``make handoff`` at commit ee2f0b6 from
-the final databases of run rel5: the slice of rel4's build (commit
-d2764dc) through the setup ECO stage with its slew step, finish and views
-at ee2f0b6, and the top built on that slice from synthesis at ee2f0b6.
-The current RTL (commit 2b5b71e) changes the top's L1 port and spill bus;
-no view has been written from it.
+Both levels' views were written by ``make handoff`` at commit a832828 from
+the final databases of run rel7, the current RTL. The top was placed and
+timed on the slice's tree-stage views, while its hand-off views take the
+routed slice's.
 The top's Liberty takes the slice from the slice's hand-off Liberty, so it
 describes the whole block, slices included. Its LEF blocks M1 to M6 over
 every slice, since it is written from the slices' abstracts. The top's
-layout passes routing, DRC and LVS (run rel5), but its timing and slew
+layout passes routing, DRC and LVS (run rel7), but its timing and slew
 misses stand, so its GDS is not fit for tape-out and its views serve
 floorplanning and timing budgets only.
 
@@ -93,7 +91,7 @@ the top's hand-off netlist with its SPEF, and the block's under a chip-side
 wrapper (``tests/cases/handoff/monza_grf_wrapper.v``) with two registers on
 the scheduler channel. Each Liberty corner is read, its pins are compared
 with the LEF, and a path through the block must arrive later at SS than at TT
-and at TT than at FF. Result on the views of rel5:
+and at TT than at FF. Result on the views of rel7:
 
 .. list-table::
    :header-rows: 1
@@ -105,11 +103,11 @@ and at TT than at FF. Result on the views of rel5:
    * - slice under the top's netlist
      - 891 signal pins, equal
      - ``u_slice0/lane_opnd_data[0]``
-     - 974.0 / 738.4 / 604.1
+     - 1,042.6 / 777.3 / 625.1
    * - block under the wrapper
      - 4,935 signal pins, equal
      - ``u_grf/sched_req_ready``
-     - 926.2 / 682.7 / 542.8
+     - 911.3 / 671.8 / 534.9
 
 Not checked: the GDS against the LEF, the netlists against the GDS (the
 sign-off's LVS covers the top), placement of the block's LEF in a chip
@@ -129,29 +127,29 @@ derates:
    :header-rows: 1
 
    * - corner
-     - block, rising edge (ps), rel5
-     - slice alone, rising edge (ps), rel5
+     - block, rising edge (ps), rel7
+     - slice alone, rising edge (ps), rel7
    * - SS
-     - 689.7 to 882.1
-     - 281.7 to 357.8
+     - 699.2 to 825.3
+     - 304.7 to 378.5
    * - TT
-     - 523.0 to 698.2
-     - 211.3 to 295.7
+     - 529.7 to 644.4
+     - 233.1 to 303.7
    * - FF
-     - 426.5 to 595.7
-     - 170.6 to 261.7
+     - 432.5 to 540.2
+     - 192.3 to 261.3
 
-The mean arrival at the slice's registers, which the top's clock balance
-aims at, is 338.0 ps (SS), 262.5 ps (TT) and 219.1 ps (FF) in rel5.
-
-The top gives each slice its clock early, by about the slice's own insertion,
-so that slice and top registers see the edge together. At SS without
-derates (run rel5, ``make level-report`` and ``make flat-timing``) the
-top's 6,610 registers see the edge at 738.5 to 882.1 ps (mean 770.5), and
-the slices' registers land -15.5 to -6.5 ps from the top's mean. At FF the
-top's registers average 470.9 ps and the slices' registers land +8.6 to
-+14.1 ps after them, within the limit of 30 ps (run top-r8: +34.9 to +40.7
-ps).
+The top gives each slice its clock early, by about the slice's own
+insertion, so that slice and top registers see the edge together. In rel7
+the top's clock was balanced against the slice's tree-stage views, whose
+registers are reached at 305.2 ps (SS), while the routed slice's are
+reached at 394.1 ps. At SS with derates (``make level-report`` and ``make
+flat-timing``) the top's 6,902 registers see the edge at 713.6 to 779.8 ps
+(mean 753.4), and the slices' registers land 38.9 to 46.3 ps after the
+top's mean. At FF the top's registers average 464.0 ps and the slices'
+land 35.8 to 41.3 ps after them. Both miss the limit of 30 ps (rel5: -15.5
+to +14.1 ps). The next top run should take its slice views from the routed
+slice.
 
 
 Reset
@@ -207,11 +205,13 @@ each corner. Each port has one buffer inside the block.
      - ``rst_n`` at most 455 to the synchronizer
 
 In ``shift`` every port has half the 5 ns period. Every minimum delay is 0.
-Run rel5 misses at the ports: hold by up to 3.8 ps at SS on the lane
-writeback tags into their tap registers, and setup on the lane writeback
-valid inputs fed through to the slices behind hold cells (-90.0 ps at SS in
-the flow's final report). Port skew passes (32.0 ps against 45.5), and the
-lane outputs meet setup (+111.3 ps at SS in the flow's final report).
+Run rel7 misses at the ports: hold by up to 14.7 ps at FF on lane
+writeback data fed through to the slices, and setup on the lane writeback
+valid inputs fed through to the slices behind hold cells (-58.9 ps at SS in
+the flow's final report) and on ``l1_req_ready`` into the request data
+(-104.3 ps). Port skew passes (11.8 ps against 45.5, on the slice's
+tree-stage views), and the lane outputs meet setup (+71.3 ps at SS in the
+flow's final report).
 
 
 Scan
@@ -235,10 +235,10 @@ The supply pins are ``VDD`` and ``VSS``, on M9 straps at the top and on M6
 straps in the slice's LEF. Each rail's bumps stand on M9 on a square grid of
 a third of the slice pitch (33.84 um), VSS offset by half a pitch both ways,
 so that every slice sees the same bumps. The 2% static IR drop per rail
-is shared between the levels: 0.5% for the slice and 1.5% for the top. Run
-rel4 measured 0.30% on the worst rail in the slice, and the sign-off of run
-rel5 0.85% on the worst rail over the whole block, with each slice at its
-own run's power.
+is shared between the levels: 0.5% for the slice and 1.5% for the top. The
+sign-off of run rel7 measured 0.26% on the worst rail in the slice and
+0.80% on the worst rail over the whole block, with each slice at its own
+run's power.
 
 
 Layers
