@@ -220,12 +220,13 @@ Scan
 ``scan_en`` high shifts every chain and opens every clock gate. ``scan_mode``
 high takes ``rst_n`` around the reset synchronizer, whose two flops stay out
 of the chains. There are 36 chains from ``scan_in[k]`` to ``scan_out[k]``:
-chains 4s to 4s+3 run through slice s, 1,824 flops each, and chains 32 to 35
-through the top, 1,652 flops each (run rel5). The flops of each chain are stitched by
-location and listed in order in ``LEVEL_scan_chains.rpt``. Every chain was
-flushed in simulation on the final netlists of run rel5 (``make
-scan-flush-grf_slice`` and ``make scan-flush-monza_grf``, all 36 chains,
-the slice's netlist in every slice).
+chains 4s to 4s+3 run through slice s, 1,950 or 1,951 flops each, and
+chains 32 to 35 through the top, 1,725 flops each (run rel7). The flops of
+each chain are stitched by location and listed in order in
+``LEVEL_scan_chains.rpt``. Every chain was flushed in simulation on the
+final netlists of run rel7 (``make scan-flush-grf_slice`` and ``make
+scan-flush-monza_grf``, all 36 chains, the slice's netlist in every
+slice, 65 minutes together).
 
 
 Power
